@@ -281,13 +281,12 @@ builder runs: a leaf buffer (``sg13g2_buf_4``) for each group of at most eight
 registers within 150 um, and a root buffer for each eight leaves. The
 registers of a first-level gate wait one delay cell behind the gate, which
 runs only while the gate is open, and registers on a clock pin directly wait
-two, so that both arrive with the registers of the nested gates. As built,
-most nested gates get a delay cell as well (56 of 60, see
-``flow/gate_trees.tcl``), so a lane's pipeline registers arrive about 0.6 ns
-after its first-level registers, which keeps the bank writes clear of the
-macros' hold. After the tree, port registers more than 0.3 ns from their
-clock's mean are brought toward it: early ones by buffers at their clock
-pin, late ones by taking the delay cell out of their gate's branch. Each macro
+two, so that both arrive with the registers of the nested gates. A nested
+gate's registers wait none, because the second gate and the buffer ahead of
+it are their delay. The level of each gate is found before any tree is
+built. After the tree, port registers more than 0.3 ns from their clock's
+mean are brought toward it: early ones by buffers at their clock pin, late
+ones by taking the delay cell out of their gate's branch. Each macro
 clock pin also waits one delay cell, because the registers that drive the
 macros' address and data sit behind gates, while the macros' read paths have
 about 2 ns to spare. The tree builder then balances the gates, the delay

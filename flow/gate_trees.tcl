@@ -105,20 +105,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find each gate's level before any tree is built, since building a
+# parent's tree moves its nested gates off the parent's output net.
+set nested_gates {}
+foreach gate $gates {
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      dict set nested_gates [$gate getName] 1
+    }
+  }
+}
+
 # Build each gate's tree. The registers of a first-level gate wait one
-# delay cell, which stands for the second-level gate and its root buffer
-# on the way to the lane stages. The delay sits behind the gate, so that it
-# runs only while the gate is open. The precoder output register's gates
-# get no delay, because the output register moves to an early branch after
-# the tree is built.
-#
-# Note that a gate counts as nested only while its parent's tree is not yet
-# built, and the gates are taken in database order. Most gates nested in a
-# lane's root gate therefore get a delay cell too (56 of 60; the four
-# extraction gates do not), so a lane's pipeline registers arrive about
-# 0.6 ns after its first-level registers. The layout is closed that way, and
-# post_cts.tcl takes the delay out again where port registers sit behind a
-# nested gate.
+# delay cell, which stands for the second-level gate and the buffer ahead
+# of it on the way to a lane's stage registers. The delay sits behind the
+# gate, so that it runs only while the gate is open. A nested gate's
+# registers get none. The precoder output register's gates get no delay
+# either, because the output register moves to an early branch after the
+# tree is built.
 set buffers 0
 set delays 0
 foreach gate $gates {
@@ -126,12 +130,7 @@ foreach gate $gates {
   if {$gated eq "NULL"} {
     continue
   }
-  set nested 0
-  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-      set nested 1
-    }
-  }
+  set nested [dict exists $nested_gates [$gate getName]]
   set registers {}
   set inner_gates {}
   foreach iterm [$gated getITerms] {
@@ -171,7 +170,7 @@ foreach gate $gates {
   }
 }
 
-puts "Gate trees: [llength $gates] gates, $buffers buffers, $delays delay cells"
+puts "Gate trees: [llength $gates] gates, [dict size $nested_gates] nested, $buffers buffers, $delays delay cells"
 
 # Group the registers that hang straight on a clock port by 300 um squares.
 # Each group waits two delay cells, which stand for a first-level gate and

@@ -281,9 +281,8 @@ foreach side {endpoint startpoint} {
 }
 
 # Take the delay cell out of the branch of port registers that the tree
-# clocks well after their clock's mean. A gate nested in a lane's root gate
-# whose registers load from a framer port (the lane's offer fields) waits a
-# second gate and its delay cell, and arrives about 0.5 ns late.
+# clocks well after their clock's mean. A first-level gate far from the
+# clock entry can put its delayed registers there.
 set late_branches {}
 foreach clock {clk fabric_clk} {
   set mean [mean_clock_arrival $clock slow]
