@@ -25,6 +25,7 @@ SIGNOFF_FLAGS ?= --record
 
 .PHONY: synth floorplan place place-report place-image check-floorplan early clean-place clean-flow
 .PHONY: cts grt route final extract clock-report unit-image routed-image views eco signoff signoff-checks
+.PHONY: chip-feed check-chip-feed
 
 # Renew the flow's constraints when the mode files change, since the flow
 # tracks only its own SDC.
@@ -164,10 +165,26 @@ signoff-checks:
 	DESIGN=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/gating_share.tcl || status=1; \
 	scripts/power_loads.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-chip-feed || status=1; \
 	DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/cell_breakdown.tcl > $(REPORTS)/cell_breakdown.txt 2>&1 || status=1; \
 	grep "^cell_breakdown:\|^CELL BREAKDOWN" $(REPORTS)/cell_breakdown.txt; \
 	$(MAKE) --no-print-directory unit-image || status=1; \
 	exit $$status
+
+# Write the IR check's feed points, where the chip's TopMetal2 grid crosses
+# the TopMetal1 straps of the final database.
+chip-feed:
+	cd $(CURDIR) && DATABASE=$(RESULTS)/6_final.odb OUT=signoff/dmt_encoder.feed.toml \
+	  openroad -no_init -exit scripts/chip_feed.tcl
+
+# Hold the committed feed points to the straps of the final database.
+check-chip-feed:
+	mkdir -p $(REPORTS)
+	cd $(CURDIR) && DATABASE=$(RESULTS)/6_final.odb OUT=$(REPORTS)/chip_feed.toml \
+	  openroad -no_init -exit scripts/chip_feed.tcl
+	@cmp signoff/dmt_encoder.feed.toml $(REPORTS)/chip_feed.toml \
+	  && echo "check-chip-feed: signoff/dmt_encoder.feed.toml matches the straps" \
+	  || { echo "check-chip-feed: FAIL signoff/dmt_encoder.feed.toml differs, run make chip-feed"; exit 1; }
 
 place-report:
 	cd $(CURDIR) && RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) BLOCK_FLOW=$(CURDIR)/flow BLOCK_ROOT=$(CURDIR) \

@@ -59,12 +59,55 @@ abstract leaves TopMetal2 and TopVia2 free over the whole block and
 obstructs Metal1 to TopMetal1 over the whole outline, with the straps as
 pins inside the obstruction, so they can be reached only from above.
 
+Over the block the grid must have the following straps. Their position in y
+is yours.
+
+==================  ===========================================
+Item                Value
+==================  ===========================================
+Width               10 um
+Pitch per net       100.8 um, ``VDD`` and ``VSS`` alternating
+                    every 50.4 um
+TopVia2 per         5, in one column across the 3.2 um strap
+crossing
+==================  ===========================================
+
+The width is set mainly by the vias. A TopVia2 is 0.9 um
+square, 1.06 um from the next, with 0.5 um of both metals around it, so a
+3.2 um strap takes one column and a 10 um strap five rows (0.44 ohm per
+crossing at 2.2 ohm per via). At 10 um a strap needs no slits (those start
+above 30 um), and the 40.4 um gap between neighbours is well over the 5 um
+that wide TopMetal2 lines need. The grid covers 20% of TopMetal2 over the
+block.
+
+The pitch is set by your drop across the block. At full load the block
+draws 55 mA per rail (66.07 mW at 1.2 V). Spread over the 10 or 11 straps of
+a net that cross the block, each 2.39 ohm over the block's width at
+0.0145 ohm per square and fed from both edges, your straps drop at most
+about 1.6 mV (0.14%) at the block's centre, a small part of your 2.5%. The
+TopVia2 arrays add about 0.07 mV on average. Along each of the block's
+straps the crossings are then 100.8 um apart, close to the pitch of the
+block's Metal5 straps (90.72 um) that bring the current up to them.
+
 The static IR drop limit is 3% of the supply on each rail, from the chip's
 supply to every cell, and the drops of the chip and the block add. Of the 3%,
 0.5% is kept for the block, so your grid must hold the drop at the block's
-TopMetal1 pins to 2.5%. The block measured 0.08% (0.93 mV) with every
-strap fed along its whole length (run 20). The rest of its share covers the
-feed through your TopMetal2 crossings only.
+TopMetal1 straps to 2.5%. The block's drop was measured by its sign-off IR
+check at full-load power, on the repaired layout of run 20, with the supply
+held only at the crossings of the grid above (run 23). The sign-off
+configuration feeds the block at the second alignment below in every run.
+
+=====================================  ==================  ==================
+Feed                                   ``VDD``             ``VSS``
+=====================================  ==================  ==================
+Grid, lowest ``VDD`` strap at 25.2 um  0.051% (0.608 mV)   0.078% (0.933 mV)
+Grid, lowest ``VDD`` strap at 75.6 um  0.052% (0.625 mV)   0.079% (0.952 mV)
+Every strap along its whole length     0.050% (0.594 mV)   0.078% (0.933 mV)
+=====================================  ==================  ==================
+
+The worst, 0.079% on ``VSS``, is well within the block's 0.5%. Almost all of
+the block's drop is in its Metal1 rails and lower vias, so the feed points
+hardly change it.
 
 Clocks
 ------
@@ -251,8 +294,6 @@ as a lumped capacitance.
 Open items
 ----------
 
-- The block's IR drop with your TopMetal2 crossings as its only feed was not
-  measured. The 0.5% kept for the block stands until it is.
 - There is no Liberty model of shift mode. Shift timing at the chip needs the
   netlist and SPEF.
 - The models leave out the 5% on-chip variation inside the block, which its

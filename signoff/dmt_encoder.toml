@@ -1,4 +1,7 @@
-include = "signoff/dmt_encoder.limits.toml"
+# The IR check feeds each rail only where the chip's TopMetal2 grid crosses
+# the block's straps, as the integration notes ask of the chip. make
+# chip-feed writes the points from the final database.
+include = ["signoff/dmt_encoder.limits.toml", "signoff/dmt_encoder.feed.toml"]
 design = "design.json"
 
 # About 35,000 cells with five SRAMs: the equivalence proofs, the decks and
