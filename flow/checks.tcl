@@ -109,3 +109,54 @@ proc require_connected_supplies {stage} {
   }
   puts "$stage: supply pins connected, VDD and VSS grids pass check_power_grid"
 }
+
+# Stop on a tie cell that drives more than fanout pins, or a tied pin
+# farther than distance (um, Manhattan) from its tie cell. Block pins
+# count towards fanout but not distance.
+proc require_short_ties {stage fanout distance} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set ties 0
+  set area 0.0
+  set largest 0
+  set longest 0
+  set misses 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+      continue
+    }
+    incr ties
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($unit * $unit)}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      set loads [llength [$net getBTerms]]
+      set farthest 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr loads
+        set pin [$iterm getBBox]
+        set reach [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+        set farthest [expr {max($farthest, $reach)}]
+      }
+      set largest [expr {max($largest, $loads)}]
+      set longest [expr {max($longest, $farthest)}]
+      if {$loads > $fanout || $farthest > $distance * $unit} {
+        puts "  [$inst getName] drives [$net getName]: $loads pins, farthest [format %.1f [expr {$farthest / double($unit)}]] um"
+        incr misses
+      }
+    }
+  }
+  puts "$stage: $ties tie cells, [format %.0f $area] um2, largest fanout $largest, longest distance [format %.1f [expr {$longest / double($unit)}]] um"
+  if {$misses} {
+    error "$stage: $misses tie nets exceed $fanout pins or $distance um (listed above)"
+  }
+}

@@ -64,6 +64,17 @@ export PLACE_DENSITY = 0.60
 # from it.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
+
+# Share tie cells once global placement has put their loads in place, so
+# that the placer saw only short two-pin tie nets. A tie cell has no timing
+# arc and no limit of its own, so the library's defaults bind it: 8 loads
+# and 0.3 pF, of which repair keeps 30% in hand (CAP_MARGIN), 0.21 pF.
+# Eight of the largest tied pins (RESET_B, 4.8 fF) take 39 fF, which leaves
+# 171 fF, or 830 um of Metal3 at 0.205 fF/um (max RC). With every pin within
+# 100 um of its tie cell, even eight separate wires stay inside that.
+export PRE_RESIZE_TCL = $(BLOCK_FLOW)/ties.tcl
+export TIE_MAX_FANOUT = 8
+export TIE_MAX_DISTANCE = 100
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/check_placement.tcl
 
 # Clock tree. The gates' own trees are built ahead of the tree builder,
