@@ -60,13 +60,11 @@ set_input_delay {*}$fabric_arrival -min 0 $control_inputs
 set_output_delay {*}$fabric_arrival -max 7.142 $control_outputs
 set_output_delay {*}$fabric_arrival -min 0 $control_outputs
 
-# test ports
-set_input_delay {*}$compute_arrival -max 3.571 [get_ports {scan_en test_mode scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
-set_input_delay {*}$compute_arrival -min 0 [get_ports {scan_en test_mode scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
+# Test ports. Chain 7 starts on clk registers and ends on fabric_clk ones.
+set_input_delay {*}$compute_arrival -max 3.571 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$compute_arrival -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$compute_arrival -max 3.571 [get_ports {scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
 set_output_delay {*}$compute_arrival -min 0 [get_ports {scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
-set_input_delay {*}$fabric_arrival -max 7.142 [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_arrival -max 7.142 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[7]}]
 

@@ -35,18 +35,19 @@ set_input_delay -clock clk -min 0 [get_ports pc_ready]
 set_output_delay -clock clk -max 20.0 [get_ports {pc_valid pc_data[*] pc_tone[*] pc_line[*] pc_last}]
 set_output_delay -clock clk -min 0 [get_ports {pc_valid pc_data[*] pc_tone[*] pc_line[*] pc_last}]
 
-# compute-side ports and chains 0 to 6
+# compute-side ports, chains 0 to 6 and the input of chain 7
 set compute_arrival [at_mean_arrival clk]
-set compute_inputs [get_ports {fr_pay_tdata[*] fr_pay_tvalid[*] fr_pay_tlast[*] fr_pay_tuser[*] fr_desc_tdata[*] fr_desc_tvalid[*] fr_desc_tuser[*] fr_desc_tlast[*] rst_n scan_en test_mode scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
+set compute_inputs [get_ports {fr_pay_tdata[*] fr_pay_tvalid[*] fr_pay_tlast[*] fr_pay_tuser[*] fr_desc_tdata[*] fr_desc_tvalid[*] fr_desc_tuser[*] fr_desc_tlast[*] rst_n scan_en test_mode scan_in[*]}]
 set compute_outputs [get_ports {fr_pay_tready[*] fr_desc_tready[*] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
 set_input_delay {*}$compute_arrival -max 20.0 $compute_inputs
 set_input_delay {*}$compute_arrival -min 0 $compute_inputs
 set_output_delay {*}$compute_arrival -max 20.0 $compute_outputs
 set_output_delay {*}$compute_arrival -min 0 $compute_outputs
 
-# fabric-side ports and chain 7
+# Fabric-side ports and the output of chain 7. The chain changes from clk to
+# fabric_clk through a lock-up latch.
 set fabric_arrival [at_mean_arrival fabric_clk]
-set fabric_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready fabric_rst_n scan_in[7]}]
+set fabric_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready fabric_rst_n}]
 set fabric_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq scan_out[7]}]
 set_input_delay {*}$fabric_arrival -max 20.0 $fabric_inputs
 set_input_delay {*}$fabric_arrival -min 0 $fabric_inputs

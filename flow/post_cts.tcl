@@ -385,6 +385,8 @@ for {set round 0} {[dict size $early]} {incr round} {
 }
 puts "Port registers delayed toward the mean: $balanced"
 
+# order the scan chains by clock branch
+source $::env(BLOCK_FLOW)/scan_order.tcl
 
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival, then repair and legalize.
@@ -392,36 +394,6 @@ source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
-
-# Delay the scan inputs that hold repair left short (RSZ-0064). They are
-# chain hops from the output register on its early branch into the tone
-# register, clocked about 2 ns later at the slow corner.
-set held 0
-for {set round 1} {$round <= 4} {incr round} {
-  set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] eq "SCD"} {
-      lappend short $pin
-    }
-  }
-  if {![llength $short]} {
-    break
-  }
-  foreach pin $short {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set source [$iterm getNet]
-    set delayed [odb::dbNet_create $block scan_hold_net_$held]
-    $iterm disconnect
-    $iterm connect $delayed
-    set box [$inst getBBox]
-    add_clock_buffer scan_hold_$held sg13g2_dlygate4sd3_1 $source $delayed [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]
-    incr held
-  }
-  estimate_parasitics -placement
-  puts "Scan hold, round $round: [llength $short] scan inputs delayed"
-}
 
 detailed_placement
 estimate_parasitics -placement

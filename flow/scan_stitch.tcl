@@ -1,9 +1,9 @@
 # Scan chain stitching
 
-# Eight chains, stitched in placement order after global placement. Chain 7
-# holds the fabric_clk registers and chains 0 to 6 the clk registers, so
-# that no chain changes clock; the shift constraints time scan_in[7] and
-# scan_out[7] on fabric_clk for that reason.
+# Eight chains, stitched in placement order after global placement, so that
+# the placer sees the hops. Chain 7 holds the fabric_clk registers and
+# chains 0 to 6 the clk registers. After the clock tree is built the chains
+# are stitched again by clock branch (scan_order.tcl).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set unit [$block getDbUnitsPerMicron]

@@ -16,7 +16,8 @@ link_design dmt_encoder
 set block [ord::get_db_block]
 
 set chain_count 8
-set expected_clock {clk clk clk clk clk clk clk fabric_clk}
+# Chain 7 changes from clk to fabric_clk through a lock-up latch.
+set expected_clock {clk clk clk clk clk clk clk {clk fabric_clk}}
 set failures {}
 proc fail {message} {
   global failures
@@ -54,22 +55,28 @@ proc single_pin {inst direction} {
   return NULL
 }
 
-# Return the SCD pins and scan_out ports that a net reaches through buffers
-# and inverters, each as {kind object inversion}.
+# Return 1 for a lock-up latch, which passes D to Q while its clock is low
+# and adds no shift stage.
+proc is_lockup {inst} {
+  return [regexp {^sg13g2_dll} [[$inst getMaster] getName]]
+}
+
+# Return the SCD pins and scan_out ports that a net reaches through buffers,
+# inverters and lock-up latches, each as {kind object inversion latches}.
 proc scan_loads {net} {
   set found {}
-  set pending [list [list $net 0]]
+  set pending [list [list $net 0 {}]]
   set seen {}
   while {[llength $pending]} {
     set pending [lassign $pending entry]
-    lassign $entry net inversion
+    lassign $entry net inversion latches
     if {[dict exists $seen [$net getId]]} {
       continue
     }
     dict set seen [$net getId] 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-        lappend found [list port $bterm $inversion]
+        lappend found [list port $bterm $inversion $latches]
       }
     }
     foreach iterm [$net getITerms] {
@@ -78,7 +85,14 @@ proc scan_loads {net} {
       }
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found [list scd $inst $inversion]
+        lappend found [list scd $inst $inversion $latches]
+        continue
+      }
+      if {[is_lockup $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        set output [$inst findITerm Q]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $inversion [concat $latches [list $inst]]]
+        }
         continue
       }
       set kind [cell_kind $inst]
@@ -87,7 +101,7 @@ proc scan_loads {net} {
       }
       set output [single_pin $inst output]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pending [list [$output getNet] [expr {$kind < 0 ? !$inversion : $inversion}]]
+        lappend pending [list [$output getNet] [expr {$kind < 0 ? !$inversion : $inversion}] $latches]
       }
     }
   }
@@ -155,6 +169,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clocks {}
   set first ""
   set last ""
+  set last_clock ""
+  set lockups 0
   set complete 0
   while {1} {
     set loads [scan_loads $net]
@@ -171,8 +187,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       break
     }
-    lassign [lindex $loads 0] kind object step
+    lassign [lindex $loads 0] kind object step latches
     set inversion [expr {$inversion ^ $step}]
+    incr lockups [llength $latches]
+
+    # A latch on a hop must open while the launching register's clock is
+    # low, and a hop that changes clock must have one.
+    foreach latch $latches {
+      set latch_clock [clock_source [[$latch findITerm GATE_N] getNet]]
+      if {$latch_clock ne $last_clock} {
+        fail "chain $chain: lock-up latch [$latch getName] after $last is clocked by $latch_clock, not by $last_clock"
+      }
+    }
     if {$kind eq "port"} {
       if {[$object getName] ne $out_name} {
         fail "chain $chain: ends on [$object getName] instead of $out_name after $length registers"
@@ -195,8 +221,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$first eq ""} {
       set first $name
     }
+    set clock [clock_source [[$object findITerm CLK] getNet]]
+    if {$last_clock ne "" && $clock ne $last_clock && ![llength $latches]} {
+      fail "chain $chain: $last on $last_clock drives $name on $clock without a lock-up latch"
+    }
     set last $name
-    dict set clocks [clock_source [[$object findITerm CLK] getNet]] 1
+    set last_clock $clock
+    dict set clocks $clock 1
     set q [$object findITerm Q]
     if {$q eq "NULL" || [$q getNet] eq "NULL"} {
       fail "chain $chain: $name has no Q net"
@@ -208,14 +239,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     continue
   }
 
-  # one clock for each chain, as stitched
+  # the chain's clocks in order, as stitched
   set clock_list [dict keys $clocks]
   set want [lindex $expected_clock $chain]
-  if {$clock_list ne [list $want]} {
-    fail "chain $chain: clocked by [join $clock_list {, }], expected $want alone"
+  if {$clock_list ne $want} {
+    fail "chain $chain: clocked by [join $clock_list {, }], expected [join $want {, }]"
   }
-  puts [format "scan_flush: chain %d: %4d registers on %s, %s, %s to %s" $chain $length [join $clock_list ,] \
-    [expr {$inversion ? "inverting" : "non-inverting"}] $first $last]
+  puts [format "scan_flush: chain %d: %4d registers on %s, lock-up latches %d, %s, %s to %s" $chain $length [join $clock_list ,] \
+    $lockups [expr {$inversion ? "inverting" : "non-inverting"}] $first $last]
   lappend results [list $chain $length [join $clock_list ,] $inversion]
 }
 

@@ -77,3 +77,9 @@ reason = "every register is a whole 32-bit word, so the two low address bits sel
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of each response is always 0"
+
+# Scan lock-up latches, added with the chains after the clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches on scan hops that change clock or run into a later clock branch, open while the launching register's clock is low; with scan_en low they reach only SCD pins, which the scan multiplexers then ignore"
