@@ -161,22 +161,63 @@ directly on the registers.
 Scan
 ----
 
-Every flop is a scan flop, in eight chains stitched by placement. The
-``fabric_clk`` flops have a chain of their own, so no chain changes clock.
+Every flop is a scan flop, in eight chains of 584 or 585 registers. The
+chains are stitched after the clock tree is built. Each one covers a region
+of the core and follows the clock tree there, leaf buffer by leaf buffer
+and clock gate by clock gate, so that neighbouring registers on a chain are
+clocked through the same branch. Chain 7 starts on the ``clk`` registers
+next to the control port and ends on the ``fabric_clk`` registers.
 
-=======  ============================  ==============  =========
-Chain    Ports                         Clock           Registers
-=======  ============================  ==============  =========
-0 to 6   ``scan_in[k]``,               ``clk``         641 or 642
-         ``scan_out[k]``
-7        ``scan_in[7]``,               ``fabric_clk``  187
-         ``scan_out[7]``
-=======  ============================  ==============  =========
+=====  ===============================  ============================  ==========================  =========
+Chain  Ports                            Clock                         Region, x by y (um)         Registers
+=====  ===============================  ============================  ==========================  =========
+0      ``scan_in[0]``, ``scan_out[0]``  ``clk``                       15 to 374 by 49 to 378      584
+1      ``scan_in[1]``, ``scan_out[1]``  ``clk``                       16 to 372 by 378 to 692     584
+2      ``scan_in[2]``, ``scan_out[2]``  ``clk``                       15 to 372 by 692 to 1051    585
+3      ``scan_in[3]``, ``scan_out[3]``  ``clk``                       374 to 780 by 98 to 866     584
+4      ``scan_in[4]``, ``scan_out[4]``  ``clk``                       781 to 1264 by 159 to 858   585
+5      ``scan_in[5]``, ``scan_out[5]``  ``clk``                       1264 to 1614 by 166 to 518  585
+6      ``scan_in[6]``, ``scan_out[6]``  ``clk``                       1264 to 1614 by 518 to 971  585
+7      ``scan_in[7]``, ``scan_out[7]``  ``clk``, then ``fabric_clk``  355 to 1204 by 816 to 1085  584
+=====  ===============================  ============================  ==========================  =========
+
+The regions and lengths are those of run 22. The order is worked out again
+at every build from the placement and the tree, so the registers at the ends
+of a chain can change from one build to the next. Read them from the
+netlist with ``scripts/scan_flush.sh``, which traces every chain.
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clock pins at
 25 MHz from one source with rising edges aligned. ``scan_en`` also opens
-every clock gate through its test enable. A full load takes 642 shift
-cycles, 25.68 us. The shift budgets are in ``dmt_encoder_shift.sdc``.
+every clock gate through its test enable. A full load takes 585 shift
+cycles, 23.4 us. ``scan_in[7]`` is timed against ``clk`` and
+``scan_out[7]`` against ``fabric_clk``. The shift budgets are in
+``dmt_encoder_shift.sdc``.
+
+Lock-up latches
+~~~~~~~~~~~~~~~
+
+A hop into a register that is clocked later than the one before it, by
+more than one hold delay cell could make up, has a lock-up latch
+(``sg13g2_dllrq_1``, reset tied high) instead. The latch is clocked from the first
+register's branch and is open while that clock is low, so it holds the bit
+through the high phase and adds no shift cycle. The hop where chain 7
+changes clock has one, and so does the hop out of the precoder output
+register, which is clocked about 2 ns early at the slow corner (see Clocks).
+Run 22 has eight. The last column compares the mean clock arrivals of the
+two registers at the slow corner.
+
+=================  =====  =========  ==========================================  =======================================================  =================
+Latch              Chain  At (um)    From                                        To                                                       To is clocked
+=================  =====  =========  ==========================================  =======================================================  =================
+``scan_lockup_0``  7      874, 1024  ``u_order.window_done``                     ``u_control.cfg_target[5]``                              on ``fabric_clk``
+``scan_lockup_1``  5      1606, 197  ``u_port.g_slot[1].data_store[0]``          ``u_reorder.g_position[13].g_slot[0].sample_store[30]``  2.04 ns later
+``scan_lockup_2``  6      1611, 533  ``u_port.g_slot[2].data_store[0]``          ``u_reorder.g_position[10].g_slot[1].sample_store[10]``  2.10 ns later
+``scan_lockup_3``  4      1246, 465  ``u_port.pc_tone[6]``                       ``u_reorder.g_position[6].g_slot[0].sample_store[13]``   1.96 ns later
+``scan_lockup_4``  3      440, 639   ``u_tracker.drop_until_zero``               ``g_lane[1].u_lane.bank_write_address[7]``               1.06 ns later
+``scan_lockup_5``  3      389, 491   ``g_lane[2].u_lane.block_start_symbol[3]``  ``g_lane[2].u_lane.u_scale_x.product_sign``              1.14 ns later
+``scan_lockup_6``  3      417, 484   ``g_lane[3].u_lane.block_start_symbol[2]``  ``g_lane[3].u_lane.bank_write_address[7]``               1.13 ns later
+``scan_lockup_7``  2      18, 760    ``g_lane[1].u_lane.u_payload.word1[5]``     ``g_lane[1].u_lane.u_trellis.label[4]``                  0.81 ns later
+=================  =====  =========  ==========================================  =======================================================  =================
 
 Views
 -----
