@@ -315,6 +315,7 @@ foreach entry [lrange $ranked $fabric_share end] {
   lappend others [lindex $entry 0]
 }
 
+# walk each region
 set chains {}
 set chain 0
 foreach region [split_regions $others [expr {$chain_count - 1}]] {
@@ -323,14 +324,38 @@ foreach region [split_regions $others [expr {$chain_count - 1}]] {
 }
 dict set chains $fabric_chain [concat [walk_region $near [dict get $roots clk] $fabric_chain] \
   [walk_region $fabric [dict get $roots fabric_clk] $fabric_chain 0]]
-# End each chain on a register that may drive scan_out. The precoder
-# output register sits on an early clock branch, so scan_out would change
-# before the clock's mean arrival and miss output hold, and a reset
-# synchronizer's first stage must not reach a port.
+
+# Start and end each chain on a register clocked within 0.2 ns of its
+# clock's mean arrival at the slow corner. Sign-off holds every register
+# on a port path to 0.5 ns of the mean, and the walk would start on the
+# latest registers and end on the earliest. The precoder output register
+# and a reset synchronizer's first stage may not reach a port either.
+set ::arrival_sums {}
+set ::arrival_counts {}
+dict for {name entry} $::registers {
+  lassign $entry inst x y clock fast slow
+  dict incr ::arrival_counts $clock
+  dict set ::arrival_sums $clock [expr {([dict exists $::arrival_sums $clock] ? [dict get $::arrival_sums $clock] : 0.0) + $slow}]
+}
+
+proc port_register {name} {
+  lassign [dict get $::registers $name] inst x y clock fast slow
+  set mean [expr {[dict get $::arrival_sums $clock] / [dict get $::arrival_counts $clock]}]
+  return [expr {abs($slow - $mean) <= 0.2 && ![string match u_port.* $name] && ![string match {*_reset.stage\[0\]*} $name]}]
+}
+
 dict for {chain names} $chains {
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    if {[port_register [lindex $names $index]]} {
+      break
+    }
+  }
+  if {$index == [llength $names]} {
+    error "scan_order: chain $chain has no register near its clock's mean arrival"
+  }
+  set names [concat [list [lindex $names $index]] [lreplace $names $index $index]]
   for {set index [expr {[llength $names] - 1}]} {$index > 0} {incr index -1} {
-    set name [lindex $names $index]
-    if {![string match u_port.* $name] && ![string match {*_reset.stage\[0\]*} $name]} {
+    if {[port_register [lindex $names $index]]} {
       break
     }
   }
