@@ -203,8 +203,11 @@ register's branch and is open while that clock is low, so it holds the bit
 through the high phase and adds no shift cycle. The hop where chain 7
 changes clock has one, and so does the hop out of the precoder output
 register, which is clocked about 2 ns early at the slow corner (see Clocks).
-Run 22 has eight. The last column compares the mean clock arrivals of the
-two registers at the slow corner.
+Every chain starts and ends on a register clocked within 0.2 ns of its
+clock's mean arrival at the slow corner, because the scan ports are timed
+from that mean, so the hop from the first register into the rest of its
+chain can need a latch too. Run 22 has ten. The last column compares the
+mean clock arrivals of the two registers at the slow corner.
 
 =================  =====  =========  ==========================================  =======================================================  =================
 Latch              Chain  At (um)    From                                        To                                                       To is clocked
@@ -216,7 +219,9 @@ Latch              Chain  At (um)    From                                       
 ``scan_lockup_4``  3      440, 639   ``u_tracker.drop_until_zero``               ``g_lane[1].u_lane.bank_write_address[7]``               1.06 ns later
 ``scan_lockup_5``  3      389, 491   ``g_lane[2].u_lane.block_start_symbol[3]``  ``g_lane[2].u_lane.u_scale_x.product_sign``              1.14 ns later
 ``scan_lockup_6``  3      417, 484   ``g_lane[3].u_lane.block_start_symbol[2]``  ``g_lane[3].u_lane.bank_write_address[7]``               1.13 ns later
-``scan_lockup_7``  2      18, 760    ``g_lane[1].u_lane.u_payload.word1[5]``     ``g_lane[1].u_lane.u_trellis.label[4]``                  0.81 ns later
+``scan_lockup_7``  3      377, 847   ``u_tracker.g_tag[1].lines_stored[0]``      ``g_lane[0].u_lane.bank_write_data[11]``                 1.10 ns later
+``scan_lockup_8``  2      18, 760    ``g_lane[1].u_lane.u_payload.word1[5]``     ``g_lane[1].u_lane.u_trellis.label[4]``                  0.81 ns later
+``scan_lockup_9``  1      328, 684   ``g_lane[1].u_lane.gain1[10]``              ``g_lane[1].u_lane.gain2[5]``                            0.54 ns later
 =================  =====  =========  ==========================================  =======================================================  =================
 
 Views
