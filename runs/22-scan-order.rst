@@ -164,34 +164,42 @@ ports make a chain's first and last registers port registers:
     fail port_skew/func/slow_1p08V_125C/clk: 1.0335 ns (at most 0.5), g_lane[0].u_lane.bank_write_data[11]$_SDFF_PP0_/CLK at 4.128, mean 3.094; 6 of 735 port registers over
     fail port_skew/func/typ_1p20V_25C/clk: 0.63102 ns (at most 0.5), g_lane[0].u_lane.bank_write_data[11]$_SDFF_PP0_/CLK at 2.527, mean 1.896; 3 of 735 port registers over
 
-The first build's routed figures, against run 20's routed ``base``
-database (sign-off's figures for run 20, the flow's extraction and timing
-for run 22):
-
-===============================================  ================  ================
-Routed, ``base``                                 Run 20            Run 22, first
-===============================================  ================  ================
-Hold delay cells                                 3,111             1,408
-Hold delay cells ahead of scan inputs (SCD)      1,888             122
-Placed cells                                     38,390            36,699
-Setup WNS, slow                                  +0.295 ns         +0.306 ns
-Hold WNS, slow                                   +0.250 ns         +0.175 ns
-Hold WNS, fast                                   +0.085 ns         +0.089 ns
-Shift hold WNS, fast (sign-off)                  +0.085 ns         +0.089 ns
-Wire length, sign-off (um)                       1,647,220         1,690,400
-===============================================  ================  ================
-
 Commit 615e3b6 starts and ends every chain within 0.2 ns of the mean. The
 clock tree stage figures above are those of this second build, which has
-two more latches, one at the start of chains 1 and 3. Its routing had not
-finished when this record was written, so its port skew and routed figures
-are not in it.
+two more latches, one at the start of chains 1 and 3. It was routed with 0
+DRC violations, and sign-off on its ``base`` database passed ``structure``,
+``crossings``, ``electrical``, ``slack`` and ``clocks``:
+
+::
+
+    port_skew/func/slow_1p08V_125C/clk 0.45186 ns (at most 0.5), u_port.stall$_DFF_PN0_/CLK at 2.643, mean 3.094; 0 of 736 port registers over
+    hold/shift/fast_1p32V_m40C 0.089198 ns (at least 0), g_lane[3].u_lane.u_scale_y.rounded[6]$_DFF_P_/Q to g_lane[3].u_lane.bank_write_data[7]$_SDFF_PP0_/D
+    SIGNOFF PARTIAL dmt_encoder (not signed off): 5 passed; not run: ...
+
+Routed figures against run 20's routed ``base`` database, with sign-off's
+timing for run 20 and the second build and the flow's extraction and timing
+for the first:
+
+===============================================  ============  ============  ============
+Routed, ``base``                                 Run 20        Run 22,       Run 22,
+                                                               first         second
+===============================================  ============  ============  ============
+Hold delay cells                                 3,111         1,408         1,418
+Hold delay cells ahead of scan inputs (SCD)      1,888         122           122
+Placed cells                                     38,390        36,699        36,694
+Setup WNS, slow                                  +0.295 ns     +0.306 ns     +0.305 ns
+Hold WNS, slow                                   +0.250 ns     +0.175 ns     +0.176 ns
+Hold WNS, fast                                   +0.085 ns     +0.089 ns     +0.089 ns
+Shift hold WNS, fast                             +0.085 ns     +0.089 ns     +0.089 ns
+Port skew, slow                                  0.455 ns      1.034 ns      0.452 ns
+Wire length, sign-off (um)                       1,647,220     1,690,400     not read
+===============================================  ============  ============  ============
 
 Scan flush
 ----------
 
-``scripts/scan_flush.sh`` passed on the clock tree stage database of both
-builds and on the finished database of the first, with every walking one
+``scripts/scan_flush.sh`` passed on the clock tree stage and finished
+databases of both builds, with every walking one
 leaving its chain after exactly the chain's length, the latches included.
 It failed, as it must, on two netlists of the first build's clock tree
 stage database edited by hand:
@@ -221,6 +229,7 @@ run again from its placement, with 4 threads:
     scripts/scan_flush.sh build/cts22b/4_cts.odb build/verif/flush22b
     signoff run signoff/dmt_encoder.toml --only structure,crossings,slack --out build/signoff-22
     signoff run signoff/dmt_encoder.toml --only electrical,clocks,placement,routing,antenna --out build/signoff-22b
+    signoff run signoff/dmt_encoder.toml --only structure,crossings,slack,clocks,electrical --out build/signoff-22c
 
 The clock tree stage timing comes from an OpenROAD session for each corner
 with only that corner's Liberty files, the database, ``flow/parasitics.tcl``,
@@ -231,9 +240,7 @@ constraints of its own commit).
 Not checked
 -----------
 
-The second build's routing, extraction and sign-off ``clocks`` check, which
-must confirm the fix of the port skew, had not finished. The repair
-variant ``eco``, sign-off's ``equiv``, ``rtl``, ``gatesim``,
+The repair variant ``eco``, sign-off's ``equiv``, ``rtl``, ``gatesim``,
 ``power``, ``drc`` and ``lvs``, and the rest of ``make signoff`` were not run
 on either build, so the design is not signed off with this order. The
 chains' regions and latches follow from the placement and tree of each
