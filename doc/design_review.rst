@@ -240,3 +240,72 @@ Its earlier counterexamples all needed the lane to go idle in a common
 restart, which the tracker does not allow. The timing of the new gate
 enables, among them that of ``u_look_gate`` from ``fr_desc_tvalid``, was left
 to sign-off timing and was not reviewed here.
+
+Review of the release 1.1 flow changes
+--------------------------------------
+
+The flow changes after release 1.0 (shared tie cells, scan chains stitched
+again after the clock tree with lock-up latches, and delay cells given by a
+gate's level) were reviewed by reading the scripts, constraints and
+documents and by timing the databases of run 24. The cases worked through
+were the hop where chain 7 changes clock at both corners in ``shift``, a
+latch clocked from a net above its launching register, a latch launched from
+the precoder output register's early branch, every latch in ``func`` and in
+capture with ``test_mode`` at 1, the mixing of constants on a shared tie net,
+the tie nets' bounds after the clock tree, repair and routing, and the skew
+between first-level and nested registers. None of these showed a fault in
+the scripts. The faults below are in the documents and in how the changes
+were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The specification's section Scan still said that the chains are
+       stitched by placement and that no chain changes clock, while chain 7
+       now runs from ``clk`` registers through a lock-up latch into the
+       ``fabric_clk`` registers. A reader would time chain 7 on
+       ``fabric_clk`` alone and miss the latch.
+     - low
+     - Section Scan rewritten for the chains as built.
+     - ``scripts/scan_flush.sh`` on run 25
+   * - R18
+     - The budget row Macro input hold said the lanes' write registers are
+       clocked about 0.7 ns after the bank clock pins, so bank inputs need
+       almost no delay cells. With no delay cell behind the nested gates
+       they are clocked 0.7 to 1.4 ns after the pins, and run 24 put 253
+       hold cells on the macro inputs, 217 of them on ``A_DIN``.
+     - low
+     - Row and section Placed cells restated from run 25.
+     - sign-off hold at slow and fast, run 25
+   * - R19
+     - The integration notes gave run 20's clock insertion (4.17 ns at most
+       at slow) and SRAM clock range, about 0.11 ns off the new tree's mean
+       that the chip balances the framer and control masters against.
+     - low
+     - Table taken again from ``make clock-report`` of run 25.
+     - ``scripts/clock_report.tcl``, run 25
+   * - R20
+     - The README still called tie cells 13.7% of the placed cells, one for
+       each tied pin, and the drop at the chip's TopMetal2 feed not
+       measured.
+     - low
+     - README brought to run 25.
+     - run 25
+   * - R21
+     - No build joined the three changes. Run 22 ordered the chains on run
+       20's tree, whose nested lane registers were about 0.5 ns later, and
+       six of its latches capture into those registers. Run 24 had the new
+       tree without the new order. A lock-up latch's reset also joins a
+       shared tie net after the tie check has run, and the flow does not
+       check the tie bounds again after the clock tree.
+     - medium
+     - One ``make signoff`` of the merged design (run 25). The tie bounds
+       were checked on its final database with the flow's own procedure.
+     - run 25

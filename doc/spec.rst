@@ -305,11 +305,21 @@ Mode       Clocks             Conditions
 Scan
 ~~~~
 
-Every flop is a scan flop, in eight chains stitched by placement. The
-``fabric_clk`` flops form chains of their own, so that no chain changes
-clock. No chain ends on the first stage of a reset synchronizer or on the
-precoder output register, whose early branch would make ``scan_out`` change
-before the clock's mean arrival. In
+Every flop is a scan flop, in eight chains of 584 or 585 registers. The
+chains are first stitched by placement, so that the placer sees them, and
+stitched again once the clock tree is built. Each chain then covers one
+region of the floorplan and walks the tree from its latest branches to its
+earliest, leaf by leaf, because a hop from a later-clocked register into an
+earlier one cannot miss hold and a hop within one leaf shares its whole
+clock path. Chain 7 takes the ``fabric_clk`` flops and the ``clk`` flops
+nearest them. A hop that changes clock, or that runs into a branch later by
+more than one delay cell can make up, goes through a lock-up latch
+(``sg13g2_dllrq_1``) that is open while the launching clock is low. No chain
+ends on the first stage of a reset synchronizer or on the precoder output
+register, whose early branch would make ``scan_out`` change before the
+clock's mean arrival, and every chain starts and ends on a register within
+0.2 ns of its clock's mean arrival, since the scan ports count as port
+registers. In
 ``shift`` the clock gates pass the clock through their test enable, which is
 wired to ``scan_en``.
 

@@ -16,3 +16,7 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 18-closure-run,2026-12-20,d92431b,make signoff (whole run; eco variant),0.284,0.000,0.084,0,0,621746,38459
 19-eco-antenna-fanout,2026-12-20,f6f0e65,post-route repair (stopped),0.295,0.000,0.085,0,,,
 20-signed-off,2026-12-20,799ad0e,make signoff (whole run; eco variant; SIGNOFF PASS),0.295,0.000,0.085,0,0,620913,38390
+21-shared-ties,2026-12-20,e957dcb,global route,0.045,,0.067,0,,587857,33787
+22-scan-order,2026-12-20,615e3b6,routed base variant (sign-off slack and clocks only),0.305,0.000,0.089,0,0,,36694
+23-ir-chip-feed,2026-12-20,ccaf3b6,sign-off power and ir on run 20's database,,,,,,,
+24-gate-levels-ties,2026-12-20,cffbd59,make signoff (whole run; eco variant; SIGNOFF PASS),0.166,0.000,0.077,0,0,581259,33385
