@@ -57,6 +57,42 @@ proc fanout_misses {} {
   return $misses
 }
 
+# Count slew and capacitance misses. The timer's violation counts leave out
+# a pin that misses by less than about a femtofarad (run 25: B_DOUT[10] of
+# bank 0 at 64.79 fF against 64, which sign-off failed), so a negative worst
+# slack counts as one miss as well.
+proc electrical_misses {} {
+  set slew [sta::max_slew_violation_count]
+  if {$slew == 0 && [sta::max_slew_check_slack] < 0.0} {
+    set slew 1
+  }
+  set capacitance [sta::max_capacitance_violation_count]
+  if {$capacitance == 0 && [sta::max_capacitance_check_slack] < 0.0} {
+    set capacitance 1
+  }
+  return [expr {$slew + $capacitance}]
+}
+
+# Time each corner in a session of its own, as sign-off does. With both
+# corners loaded, the mean clock arrival that the port constraints count from
+# mixes the corners, and a scan input read 0.28 ns worse on hold at slow
+# than alone (run 25).
+proc corner_slack {corner stem} {
+  global work
+  set log $work/eco_measure_$corner.log
+  set ::env(CORNER) $corner
+  set ::env(DATABASE) $stem.odb
+  set ::env(SPEF_STEM) $stem
+  set ::env(SDC) $::env(BLOCK_ROOT)/constraints/func.sdc
+  exec openroad -no_init -exit $::env(BLOCK_ROOT)/flow/corner_timing.tcl > $log 2>@1
+  set text [read [set channel [open $log]]]
+  close $channel
+  if {![regexp {worst slack max (\S+)} $text -> setup] || ![regexp {worst slack min (\S+)} $text -> hold]} {
+    error "eco: no worst slack in $log"
+  }
+  return [list $setup $hold]
+}
+
 proc measure {label} {
   global work
   write_db $work/eco_measure.odb
@@ -65,11 +101,13 @@ proc measure {label} {
   exec openroad -no_init -exit $::env(BLOCK_ROOT)/flow/extract.tcl > $work/eco_measure.log 2>@1
   read_spef -corner slow $work/eco_measure_slow.spef
   read_spef -corner fast $work/eco_measure_fast.spef
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [fanout_misses]}]
-  puts [format "eco: %s: setup %+.3f ns, hold %+.3f ns, %d slew, capacitance and fanout misses" $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
-  return [list [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
+  lassign [corner_slack slow $work/eco_measure] slow_setup slow_hold
+  lassign [corner_slack fast $work/eco_measure] fast_setup fast_hold
+  set setup [expr {min($slow_setup, $fast_setup)}]
+  set hold [expr {min($slow_hold, $fast_hold)}]
+  set electrical [expr {[electrical_misses] + [fanout_misses]}]
+  puts [format "eco: %s: setup %+.3f ns, hold %+.3f ns, %d slew, capacitance and fanout misses" $label $setup $hold $electrical]
+  return [list $setup $hold $electrical]
 }
 
 # Score a result by its worst miss against the targets, so that rounds can
@@ -122,7 +160,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Repair slew and capacitance only where they miss. repair_design also
   # counts the router's antenna diodes as fanout, and would buffer nets that
   # sign-off, leaving the diodes aside, finds within the limit of 8.
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
+  if {[electrical_misses]} {
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
