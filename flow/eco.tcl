@@ -73,6 +73,49 @@ proc electrical_misses {} {
   return [expr {$slew + $capacitance}]
 }
 
+# Move the buffer that alone loads a macro output to within a distance of
+# the pin. The placement repair put buffers on the banks' long read data
+# wires by estimate, and repair_design judges a net on its estimate too,
+# which read under the limit where the extraction read 64.79 fF against
+# 64 fF (run 25, 61 fF of wire over 218 um). Return the number moved.
+proc shorten_macro_outputs {distance} {
+  set block [ord::get_db_block]
+  set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal] && [[[$other getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+          lappend loads [$other getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+        continue
+      }
+      set load [lindex $loads 0]
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$load getLocation] load_x load_y
+      set length [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+      if {$length <= $reach} {
+        continue
+      }
+      set share [expr {double($reach) / $length}]
+      $load setLocation [expr {round($pin_x + ($load_x - $pin_x) * $share)}] [expr {round($pin_y + ($load_y - $pin_y) * $share)}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Time each corner in a session of its own, as sign-off does. With both
 # corners loaded, the mean clock arrival that the port constraints count from
 # mixes the corners, and a scan input read 0.28 ns worse on hold at slow
@@ -162,6 +205,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # sign-off, leaving the diodes aside, finds within the limit of 8.
   if {[electrical_misses]} {
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+  }
+
+  # A routed wire of 120 um stays under about 35 fF at 0.28 fF per um, half
+  # the macros' output limit.
+  if {[sta::max_capacitance_check_slack] < 0.0} {
+    puts "eco: [shorten_macro_outputs 120] buffers on macro outputs moved toward their pins"
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET)
