@@ -148,8 +148,8 @@ proc measure {label} {
   lassign [corner_slack fast $work/eco_measure] fast_setup fast_hold
   set setup [expr {min($slow_setup, $fast_setup)}]
   set hold [expr {min($slow_hold, $fast_hold)}]
-  set electrical [expr {[electrical_misses] + [fanout_misses]}]
-  puts [format "eco: %s: setup %+.3f ns, hold %+.3f ns, %d slew, capacitance and fanout misses" $label $setup $hold $electrical]
+  set electrical [expr {[electrical_misses] + [fanout_misses] + [check_antennas]}]
+  puts [format "eco: %s: setup %+.3f ns, hold %+.3f ns, %d slew, capacitance, fanout and antenna misses" $label $setup $hold $electrical]
   return [list $setup $hold $electrical]
 }
 
@@ -240,6 +240,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts "eco: round $round, [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1
+
+  # Repair the antenna misses of the new and longer routes and route again.
+  # Moving a macro output's buffer lengthened its route to the capture
+  # register past the ratio of 200 (run 25's repair, 236 on Metal3).
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1
+    incr antenna_rounds
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
 
   # fill, connect the supplies and keep the round
