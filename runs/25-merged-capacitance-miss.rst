@@ -64,6 +64,17 @@ The repair was run once on this run's routed database with the new script
     eco: round 1: setup +0.282 ns, hold +0.046 ns, 0 slew, capacitance and fanout misses
     eco: targets met, no repair needed
 
+Sign-off on that repaired layout (``--only electrical,slack,routing,antenna``)
+passed electrical, slack and routing, but failed antenna::
+
+    fail nets: 2 nets break an antenna rule: net16704 on Metal3 at g_lane[0].u_bank.read_data[10]$_DFF_P_/D (ratio 236.07, at most 200.00), ...
+
+Each moved buffer now drives a longer route to its capture register. The
+repair rounds ran ``check_antennas`` but repaired nothing and did not count
+its misses, so ``flow/eco.tcl`` now runs ``repair_antennas`` and the router
+again after each round's routing, up to three times, and counts antenna
+misses with the electrical ones.
+
 Results
 -------
 
