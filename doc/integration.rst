@@ -120,11 +120,14 @@ pins, as minimum, mean and maximum, or as a range:
 =========================================  ==================  ==================
 Clock pins                                 Slow (ns)           Fast (ns)
 =========================================  ==================  ==================
-``clk``, all registers                     0.57, 3.04, 4.17    0.22, 1.20, 1.63
-``clk``, precoder output register          0.57 to 1.18        0.22 to 0.47
-``clk``, SRAMs                             2.24 to 2.68        0.89 to 1.06
-``fabric_clk``, registers                  2.95, 3.22, 3.43    1.22, 1.32, 1.39
+``clk``, all registers                     0.56, 2.93, 3.73    0.21, 1.15, 1.43
+``clk``, precoder output register          0.56 to 1.19        0.21 to 0.47
+``clk``, SRAMs                             2.23 to 2.74        0.90 to 1.09
+``fabric_clk``, registers                  2.85, 3.09, 3.28    1.17, 1.27, 1.33
 =========================================  ==================  ==================
+
+The figures are those of ``make clock-report`` on the layout of release
+1.1.
 
 The Liberty views carry the same range as the clock tree path of each clock
 pin, so your clock tree can balance the block's registers against your own.
@@ -137,7 +140,7 @@ comes off the margin of those paths.
 
 The precoder output register hangs on an early branch of the ``clk`` tree
 near the entry, so that the precoder bus can be timed against the clock at
-the pin (below). Its clock arrives 1.9 to 2.5 ns ahead of the mean of the
+the pin (below). Its clock arrives 1.7 to 2.4 ns ahead of the mean of the
 ``clk`` registers at the slow corner.
 
 Port timing
@@ -163,8 +166,8 @@ block's registers.
 
 The precoder bus counts from the ``clk`` edge at the block pin, in both
 modes. At a load of 20 fF and with 5% on-chip variation, the block drives
-``pc_*`` between 1.32 and 1.99 ns after that edge at the slow corner and
-between 0.50 and 0.81 ns at the fast corner, and it takes ``pc_ready`` up to 4.64 ns after the edge.
+``pc_*`` between 1.32 and 2.01 ns after that edge at the slow corner and
+between 0.50 and 0.82 ns at the fast corner, and it takes ``pc_ready`` up to 4.64 ns after the edge.
 The 4.64 ns outside the block must hold the wire to the precoder and its
 first multiply, because the precoder registers nothing before that multiply,
 and on the way back the precoder's clock to output and the wire of
@@ -214,17 +217,17 @@ next to the control port and ends on the ``fabric_clk`` registers.
 =====  ===============================  ============================  ==========================  =========
 Chain  Ports                            Clock                         Region, x by y (um)         Registers
 =====  ===============================  ============================  ==========================  =========
-0      ``scan_in[0]``, ``scan_out[0]``  ``clk``                       15 to 374 by 49 to 378      584
-1      ``scan_in[1]``, ``scan_out[1]``  ``clk``                       16 to 372 by 378 to 692     584
-2      ``scan_in[2]``, ``scan_out[2]``  ``clk``                       15 to 372 by 692 to 1051    585
-3      ``scan_in[3]``, ``scan_out[3]``  ``clk``                       374 to 780 by 98 to 866     584
-4      ``scan_in[4]``, ``scan_out[4]``  ``clk``                       781 to 1264 by 159 to 858   585
-5      ``scan_in[5]``, ``scan_out[5]``  ``clk``                       1264 to 1614 by 166 to 518  585
-6      ``scan_in[6]``, ``scan_out[6]``  ``clk``                       1264 to 1614 by 518 to 971  585
-7      ``scan_in[7]``, ``scan_out[7]``  ``clk``, then ``fabric_clk``  355 to 1204 by 816 to 1085  584
+0      ``scan_in[0]``, ``scan_out[0]``  ``clk``                       17 to 372 by 49 to 378      584
+1      ``scan_in[1]``, ``scan_out[1]``  ``clk``                       16 to 374 by 378 to 692     584
+2      ``scan_in[2]``, ``scan_out[2]``  ``clk``                       17 to 374 by 692 to 1047    585
+3      ``scan_in[3]``, ``scan_out[3]``  ``clk``                       374 to 780 by 94 to 866     584
+4      ``scan_in[4]``, ``scan_out[4]``  ``clk``                       781 to 1265 by 159 to 858   585
+5      ``scan_in[5]``, ``scan_out[5]``  ``clk``                       1267 to 1614 by 166 to 518  585
+6      ``scan_in[6]``, ``scan_out[6]``  ``clk``                       1266 to 1614 by 518 to 971  585
+7      ``scan_in[7]``, ``scan_out[7]``  ``clk``, then ``fabric_clk``  355 to 1204 by 809 to 1085  584
 =====  ===============================  ============================  ==========================  =========
 
-The regions and lengths are those of run 22. The order is worked out again
+The regions and lengths are those of release 1.1. The order is worked out again
 at every build from the placement and the tree, so the registers at the ends
 of a chain can change from one build to the next. Read them from the
 netlist with ``scripts/scan_flush.sh``, which traces every chain.
@@ -249,23 +252,22 @@ register, which is clocked about 2 ns early at the slow corner (see Clocks).
 Every chain starts and ends on a register clocked within 0.2 ns of its
 clock's mean arrival at the slow corner, because the scan ports are timed
 from that mean, so the hop from the first register into the rest of its
-chain can need a latch too. Run 22 has ten. The last column compares the
-mean clock arrivals of the two registers at the slow corner.
+chain, or from the precoder output register into the last one, can need a
+latch too. Release 1.1 has four. The last column compares the mean clock
+arrivals of the two registers at the slow corner.
 
 =================  =====  =========  ==========================================  =======================================================  =================
 Latch              Chain  At (um)    From                                        To                                                       To is clocked
 =================  =====  =========  ==========================================  =======================================================  =================
-``scan_lockup_0``  7      874, 1024  ``u_order.window_done``                     ``u_control.cfg_target[5]``                              on ``fabric_clk``
-``scan_lockup_1``  5      1606, 197  ``u_port.g_slot[1].data_store[0]``          ``u_reorder.g_position[13].g_slot[0].sample_store[30]``  2.04 ns later
-``scan_lockup_2``  6      1611, 533  ``u_port.g_slot[2].data_store[0]``          ``u_reorder.g_position[10].g_slot[1].sample_store[10]``  2.10 ns later
-``scan_lockup_3``  4      1246, 465  ``u_port.pc_tone[6]``                       ``u_reorder.g_position[6].g_slot[0].sample_store[13]``   1.96 ns later
-``scan_lockup_4``  3      440, 639   ``u_tracker.drop_until_zero``               ``g_lane[1].u_lane.bank_write_address[7]``               1.06 ns later
-``scan_lockup_5``  3      389, 491   ``g_lane[2].u_lane.block_start_symbol[3]``  ``g_lane[2].u_lane.u_scale_x.product_sign``              1.14 ns later
-``scan_lockup_6``  3      417, 484   ``g_lane[3].u_lane.block_start_symbol[2]``  ``g_lane[3].u_lane.bank_write_address[7]``               1.13 ns later
-``scan_lockup_7``  3      377, 847   ``u_tracker.g_tag[1].lines_stored[0]``      ``g_lane[0].u_lane.bank_write_data[11]``                 1.10 ns later
-``scan_lockup_8``  2      18, 760    ``g_lane[1].u_lane.u_payload.word1[5]``     ``g_lane[1].u_lane.u_trellis.label[4]``                  0.81 ns later
-``scan_lockup_9``  1      328, 684   ``g_lane[1].u_lane.gain1[10]``              ``g_lane[1].u_lane.gain2[5]``                            0.54 ns later
+``scan_lockup_0``  7      714, 941   ``u_reader.block_lines[6]``                 ``u_control.cfg_target[1]``                              on ``fabric_clk``
+``scan_lockup_1``  6      1599, 559  ``u_port.g_slot[2].data_store[5]``          ``u_reorder.g_position[14].g_slot[1].sample_store[9]``   1.86 ns later
+``scan_lockup_2``  5      1601, 200  ``u_port.g_slot[1].data_store[1]``          ``u_reorder.g_position[9].g_slot[1].sample_store[12]``   1.77 ns later
+``scan_lockup_3``  4      1256, 688  ``u_port.sent[0]``                          ``u_reorder.g_position[9].g_slot[1].sample_store[3]``    1.66 ns later
 =================  =====  =========  ==========================================  =======================================================  =================
+
+Two of the latches have a tie cell of their own beside them
+(``scan_lockup_tie_*``), where no tie-high net within 50 um had a load to
+spare.
 
 Views
 -----

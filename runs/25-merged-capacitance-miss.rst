@@ -73,7 +73,14 @@ Each moved buffer now drives a longer route to its capture register. The
 repair rounds ran ``check_antennas`` but repaired nothing and did not count
 its misses, so ``flow/eco.tcl`` now runs ``repair_antennas`` and the router
 again after each round's routing, up to three times, and counts antenna
-misses with the electrical ones.
+misses with the electrical ones. The repair with that change, again on
+this run's routed database, inserted two diodes and routed again::
+
+    [INFO GRT-0015] Inserted 2 diodes.
+    eco: round 1: setup +0.282 ns, hold +0.046 ns, 0 slew, capacitance, fanout and antenna misses
+
+and sign-off (``--only electrical,slack,routing,antenna``) then passed all
+four. Both changes went into the next ``make signoff``.
 
 Results
 -------
