@@ -9,7 +9,8 @@ left to you. What the ports do is specified in Chertan-DMTE interface,
 and the structure behind them in Chertan-DMTE specification.
 
 The figures below were measured on the repaired layout (flow variant
-``eco``) of run 20, from which the views were written.
+``eco``) of run 26, release 1.1, from which the views were written, unless
+a figure names another run.
 
 Pins
 ----
@@ -107,7 +108,9 @@ Every strap along its whole length     0.050% (0.594 mV)   0.078% (0.933 mV)
 
 The worst, 0.079% on ``VSS``, is well within the block's 0.5%. Almost all of
 the block's drop is in its Metal1 rails and lower vias, so the feed points
-hardly change it.
+hardly change it. On the layout of release 1.1 (run 26) the same check, at
+the second alignment, read 0.049% (0.589 mV) on ``VDD`` and 0.051%
+(0.616 mV) on ``VSS``.
 
 Clocks
 ------
@@ -120,14 +123,14 @@ pins, as minimum, mean and maximum, or as a range:
 =========================================  ==================  ==================
 Clock pins                                 Slow (ns)           Fast (ns)
 =========================================  ==================  ==================
-``clk``, all registers                     0.56, 2.93, 3.73    0.21, 1.15, 1.43
-``clk``, precoder output register          0.56 to 1.19        0.21 to 0.47
-``clk``, SRAMs                             2.23 to 2.74        0.90 to 1.09
+``clk``, all registers                     0.57, 2.93, 3.72    0.21, 1.15, 1.43
+``clk``, precoder output register          0.57 to 1.19        0.21 to 0.47
+``clk``, SRAMs                             2.24 to 2.75        0.90 to 1.09
 ``fabric_clk``, registers                  2.85, 3.09, 3.28    1.17, 1.27, 1.33
 =========================================  ==================  ==================
 
 The figures are those of ``make clock-report`` on the layout of release
-1.1.
+1.1 (run 26).
 
 The Liberty views carry the same range as the clock tree path of each clock
 pin, so your clock tree can balance the block's registers against your own.

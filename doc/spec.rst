@@ -7,7 +7,7 @@ encodes every tone (bit extraction, the G.993.2 16-state four-dimensional
 trellis code, QAM mapping and gain scaling), and hands the samples to the
 crosstalk precoder one tone at a time, with all 16 lines of a tone together
 in the precoder's input order. The block is hardened flat on IHP SG13G2 at
-140 MHz, with five SRAM macros and about 38,400 placed cells (see
+140 MHz, with five SRAM macros and about 31,800 placed cells (see
 `Placed cells`_).
 
 What is seen at the ports and registers is given in the companion document,
@@ -32,24 +32,24 @@ the 111.3 million that its four lines need.
 Units
 -----
 
-================  ======  =====================================================
-Unit              Copies  Work
-================  ======  =====================================================
-``encoder_lane``  4       Skid buffers, bit extraction, trellis, mapping,
-                          gain scaling, bank write
-``bank_ram``      4       Two-port 256x32 SRAM, write by the lane, read by the
-                          read side, 32-bit capture register at the macro pins
-``block_tracker`` 1       Buffer ownership, block completion and tags,
-                          configuration adoption, drop rule
-``tone_reader``   1       Bank read schedule, order fetch, assembly writes
-``tone_reorder``  1       Double-buffered 16-sample tone register in
-                          precoder order, beat select
-``precoder_port`` 1       Output register at the east edge, stall register
-``order_table``   1       64x64 SRAM of line orders, capture register, write
-                          staging, arbitration
-``control_regs``  1       AXI4-Lite registers on ``fabric_clk``, status on
-                          ``clk``
-================  ======  =====================================================
+=================  ======  =====================================================
+Unit               Copies  Work
+=================  ======  =====================================================
+``encoder_lane``   4       Skid buffers, bit extraction, trellis, mapping,
+                           gain scaling, bank write
+``bank_ram``       4       Two-port 256x32 SRAM, write by the lane, read by the
+                           read side, 32-bit capture register at the macro pins
+``block_tracker``  1       Buffer ownership, block completion and tags,
+                           configuration adoption, drop rule
+``tone_reader``    1       Bank read schedule, order fetch, assembly writes
+``tone_reorder``   1       Double-buffered 16-sample tone register in
+                           precoder order, beat select
+``precoder_port``  1       Output register at the east edge, stall register
+``order_table``    1       64x64 SRAM of line orders, capture register, write
+                           staging, arbitration
+``control_regs``   1       AXI4-Lite registers on ``fabric_clk``, status on
+                           ``clk``
+=================  ======  =====================================================
 
 Lane
 ~~~~
@@ -153,37 +153,45 @@ Placed cells
 
 The first estimate was about 3,400 cells for each lane, 3,000 for the read side
 and 1,000 for control and the order table, 17,600 in all, and about 22,000
-placed cells with repair and the clock tree. The routed block of run 20
-places 38,390 standard cells (620,913 um\ :sup:`2`), fill not counted.
-Synthesis gives 26,822 cells, and the floorplan step removes 2,303 of its
-buffers, which leaves 24,519 cells of logic. The flow adds the rest.
+placed cells with repair and the clock tree. The routed block of release
+1.1 (run 26) places 31,778 standard cells (554,747 um\ :sup:`2`), fill not
+counted. Synthesis gives 26,822 cells, and the floorplan step removes 2,303
+of its buffers, which leaves 24,519 cells of logic. The flow adds the rest.
 
 =========================================  ======  ============
 Kind                                       Cells   Area (um2)
 =========================================  ======  ============
-Logic: flops (all scan flops)              4,676   297,032
+Logic: flops (all scan flops)              4,676   297,041
 Logic: clock gates                         184     5,675
-Logic: combinational                       19,659  175,041
-Tie cells                                  5,252   38,117
-Repair and port buffers                    3,240   27,013
-Hold delay cells                           3,111   50,783
-Clock tree, with the gates' own trees      1,400   20,867
-Scan only (``scan_en`` and chain ports)    815     6,096
-Antenna diodes                             53      288
-Placed cells                               38,390  620,913
+Logic: combinational                       19,659  174,981
+Repair and port buffers                    3,259   27,131
+Clock tree, with the gates' own trees      1,245   19,064
+Hold delay cells                           1,195   19,505
+Scan only (``scan_en``, ports, latches)    803     5,951
+Tie cells                                  705     5,117
+Antenna diodes                             52      283
+Placed cells                               31,778  554,747
 =========================================  ======  ============
 
-Each tied pin has a tie cell of its own. Every flop of the kit has a reset
-input, so the 4,027 flops without a reset each hold theirs high through one,
-and 1,220 more tie the macros' BIST, bit-mask, unused-port and delay pins.
-Of the hold delay cells, 1,888 sit on scan chain hops, 124 at the macro
-inputs (112 of them on data inputs) and 4 on the path from ``pc_ready`` to
-the stall register, so neither the macro inputs nor ``pc_ready`` is a large
-share. The macro inputs need few, because the lanes' write registers are
-clocked about 0.7 ns after the bank clock pins, which covers the macros'
-hold. The scan hops need many, because a chain runs from register to
-register with no logic between and crosses clock branches whose arrivals
-differ by up to about 1 ns.
+Tie cells are shared. Every flop of the kit has a reset input, so each of
+the 4,027 flops without a reset holds its reset high from a tie cell, and
+the macros' BIST, bit-mask, unused-port and delay pins are tied too. One
+tie cell serves at most 8 pins, the library's default fanout limit, all
+within 100 um of it, which keeps each tie net well under the library's
+default 0.3 pF (the derivation is in ``flow/config.mk``). The macros' pins
+are served from tie cells in the row beside their pin edge. That gives 540
+tie cells on flop resets, 163 at macro pins and 2 on block outputs, against
+5,252 when each pin had a tie cell of its own (release 1.0).
+
+Of the hold delay cells, 262 sit at the macro inputs (230 of them on bank
+write data), 125 on scan chain hops and 4 on the path from ``pc_ready`` to
+the stall register. The lanes' write registers are clocked 0.7 to 1.4 ns
+after the bank clock pins at the slow corner, which covers most of the
+macros' hold, and the rest is made up by delay cells inside the pins'
+negative setup. The scan hops need few, because the chains follow the
+clock tree (see `Scan`_). Release 1.0 had 3,111 hold delay cells, 1,888 of
+them on scan hops, when the chains were stitched by placement across
+branches whose arrivals differed by up to about 1 ns.
 
 You can count a database by kind with ``DB=<database> openroad -no_init
 -exit scripts/cell_breakdown.tcl``. It fails on a database that it cannot
@@ -347,10 +355,10 @@ AXI4-Lite                   50% of 14.284 ns external, 6.93 ns inside
 ``clk`` to ``fabric_clk``   one ``clk`` period, both directions
 Macro input hold            data and address need up to 1.04 ns of hold at the
                             slow corner and 0.45 ns at the fast one. The lanes'
-                            write registers are clocked about 0.7 ns after the
-                            bank clock pins, so bank inputs need almost no
-                            delay cells; the order table's inputs take about
-                            80, within the pins' negative setup
+                            write registers are clocked 0.7 to 1.4 ns after
+                            the bank clock pins, and about 260 delay cells,
+                            most of them on bank write data, make up the rest
+                            within the pins' negative setup
 ==========================  ====================================================
 
 The flow times each corner as sign-off extracts it: the platform's rules,

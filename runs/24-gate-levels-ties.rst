@@ -49,27 +49,27 @@ What the tools said
 Results
 -------
 
-==========================================  ===============  ===============
-Figure                                      Run 20           Run 24
-==========================================  ===============  ===============
-``clk`` insertion at slow, mean / max       3.037 / 4.169 ns 2.925 / 3.664 ns
-``clk`` insertion at fast, mean / max       1.197 / 1.627 ns 1.147 / 1.418 ns
-Port-register skew at slow                  0.455 ns         0.282 ns
-Clock-tree power, full load (typical)       9.233 mW         8.590 mW
-Clock-tree power, idle (typical)            1.889 mW         1.853 mW
-Standard-cell power, full load              40.525 mW        39.654 mW
-Idle / quarter, % of full load              6.3 / 35.6       6.3 / 35.7
-Setup WNS at slow                           +0.295 ns        +0.166 ns
-Hold WNS at fast                            +0.085 ns        +0.077 ns
-Tie cells                                   5,252            703
-Hold delay cells                            3,111            2,830
-Hold cells at macro inputs                  124              253
-Hold cells on scan hops                     1,888            1,788
-Placed cells                                38,390           33,385
-Standard-cell area                          620,913 um2      581,259 um2
-Static IR drop, worst rail                  0.08% (every     0.050% (chip
-                                            strap fed)       crossings only)
-==========================================  ===============  ===============
+==========================================  ==================  ==================
+Figure                                      Run 20              Run 24
+==========================================  ==================  ==================
+``clk`` insertion at slow, mean / max       3.037 / 4.169 ns    2.925 / 3.664 ns
+``clk`` insertion at fast, mean / max       1.197 / 1.627 ns    1.147 / 1.418 ns
+Port-register skew at slow                  0.455 ns            0.282 ns
+Clock-tree power, full load (typical)       9.233 mW            8.590 mW
+Clock-tree power, idle (typical)            1.889 mW            1.853 mW
+Standard-cell power, full load              40.525 mW           39.654 mW
+Idle / quarter, % of full load              6.3 / 35.6          6.3 / 35.7
+Setup WNS at slow                           +0.295 ns           +0.166 ns
+Hold WNS at fast                            +0.085 ns           +0.077 ns
+Tie cells                                   5,252               703
+Hold delay cells                            3,111               2,830
+Hold cells at macro inputs                  124                 253
+Hold cells on scan hops                     1,888               1,788
+Placed cells                                38,390              33,385
+Standard-cell area                          620,913 um2         581,259 um2
+Static IR drop, worst rail                  0.08% (every        0.050% (chip
+                                            strap fed)          crossings only)
+==========================================  ==================  ==================
 
 The lanes' stage registers now launch about 0.5 ns earlier against the bank
 clock pins, so the hold repair put 129 more delay cells on the bank inputs

@@ -88,23 +88,23 @@ Results
 These are the figures of the routed ``base`` database, which the repair
 left unchanged, against run 20.
 
-==========================================  ===============  ===============
-Figure                                      Run 20           Run 25
-==========================================  ===============  ===============
-Placed cells                                38,390           31,776
-Standard-cell area                          620,913 um2      554,736 um2
-Tie cells                                   5,252            705
-Hold delay cells                            3,111            1,195
-Hold cells on scan inputs                   1,888            125
-Hold cells at macro inputs                  124              262
-Lock-up latches                             0                4
-``clk`` insertion at slow, mean / max       3.037 / 4.169 ns 2.930 / 3.726 ns
-Port-register skew at slow                  0.455 ns         0.299 ns
-Standard-cell power, full load              40.525 mW        39.374 mW
-Idle / quarter, % of full load              6.3 / 35.6       6.4 / 35.7
-Setup WNS at slow (flow's extraction)       +0.295 ns        +0.282 ns
-Hold WNS at fast (flow's extraction)        +0.085 ns        +0.048 ns
-==========================================  ===============  ===============
+==========================================  ==================  ==================
+Figure                                      Run 20              Run 25
+==========================================  ==================  ==================
+Placed cells                                38,390              31,776
+Standard-cell area                          620,913 um2         554,736 um2
+Tie cells                                   5,252               705
+Hold delay cells                            3,111               1,195
+Hold cells on scan inputs                   1,888               125
+Hold cells at macro inputs                  124                 262
+Lock-up latches                             0                   4
+``clk`` insertion at slow, mean / max       3.037 / 4.169 ns    2.930 / 3.726 ns
+Port-register skew at slow                  0.455 ns            0.299 ns
+Standard-cell power, full load              40.525 mW           39.374 mW
+Idle / quarter, % of full load              6.3 / 35.6          6.4 / 35.7
+Setup WNS at slow (flow's extraction)       +0.295 ns           +0.282 ns
+Hold WNS at fast (flow's extraction)        +0.085 ns           +0.048 ns
+==========================================  ==================  ==================
 
 Every project check passed: clock report at both corners, floorplan, model
 known answers, scan flush through all eight chains, four-state reset,

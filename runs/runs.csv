@@ -21,3 +21,4 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 23-ir-chip-feed,2026-12-20,ccaf3b6,sign-off power and ir on run 20's database,,,,,,,
 24-gate-levels-ties,2026-12-20,cffbd59,make signoff (whole run; eco variant; SIGNOFF PASS),0.166,0.000,0.077,0,0,581259,33385
 25-merged-capacitance-miss,2026-12-20,af15385,make signoff (whole run; eco variant; SIGNOFF FAIL electrical),0.282,0.000,0.048,0,0,554736,31776
+26-release-1-1,2026-12-20,6d6d492,make signoff (whole run; eco variant; SIGNOFF PASS),0.282,0.000,0.046,0,0,554747,31778
