@@ -79,6 +79,24 @@ Clock-tree power, idle / full               1.889 / 9.233 mW    1.861 / 8.646 mW
 DRC, LVS                                    0, clean            0, clean
 ==========================================  ==================  ==================
 
+Hold delay cells by the pin they delay (``scripts/cell_breakdown.tcl``):
+
+=============================  ============  ============
+Pin                            Run 20 (1.0)  Run 26 (1.1)
+=============================  ============  ============
+Flop data input (D)            820           616
+Scan input (SCD)               1,888         125
+Logic input                    275           188
+Macro ``A_DIN``                112           230
+Macro ``A_ADDR``               2             23
+Macro ``B_ADDR``               10            8
+Macro ``A_WEN``                0             1
+Output port                    2             3
+Flop scan enable (SCE)         1             1
+Clock gate enable              1             0
+Total                          3,111         1,195
+=============================  ============  ============
+
 Standard-cell power by unit, mW, typical corner:
 
 ===================  ======  =======  ======  ======  =======  ======
