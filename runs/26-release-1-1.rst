@@ -79,6 +79,46 @@ Clock-tree power, idle / full               1.889 / 9.233 mW    1.861 / 8.646 mW
 DRC, LVS                                    0, clean            0, clean
 ==========================================  ==================  ==================
 
+Port registers and macro clock pins on the new tree (``make clock-report``)::
+
+    Port registers against their clock's mean, slow corner (ns)
+    interface  clock        registers    early     late    outside
+    framer     clk                720   -0.304   +0.285          0
+    precoder   clk                  1   -0.275   +0.000          0
+    control    fabric_clk          95   -0.168   +0.026          0
+
+    Precoder output register on its early branch: 178 registers, insertion 0.565 to 1.189 ns from the pin
+
+    Macro clock pins against the clk mean, slow corner (ns)
+    g_lane[0].u_bank.u_sram/A_CLK                clk       2.629   -0.297
+    g_lane[0].u_bank.u_sram/B_CLK                clk       2.631   -0.295
+    g_lane[1].u_bank.u_sram/A_CLK                clk       2.340   -0.585
+    g_lane[1].u_bank.u_sram/B_CLK                clk       2.339   -0.586
+    g_lane[2].u_bank.u_sram/A_CLK                clk       2.248   -0.677
+    g_lane[2].u_bank.u_sram/B_CLK                clk       2.239   -0.686
+    g_lane[3].u_bank.u_sram/A_CLK                clk       2.247   -0.679
+    g_lane[3].u_bank.u_sram/B_CLK                clk       2.244   -0.681
+    u_order.u_sram/A_CLK                         clk       2.753   -0.172
+
+    Port registers against their clock's mean, fast corner (ns)
+    interface  clock        registers    early     late    outside
+    framer     clk                720   -0.102   +0.112          0
+    precoder   clk                  1   -0.100   +0.000          0
+    control    fabric_clk          95   -0.065   +0.013          0
+
+    Precoder output register on its early branch: 178 registers, insertion 0.213 to 0.474 ns from the pin
+
+    Macro clock pins against the clk mean, fast corner (ns)
+    g_lane[0].u_bank.u_sram/A_CLK                clk       0.995   -0.154
+    g_lane[0].u_bank.u_sram/B_CLK                clk       0.996   -0.153
+    g_lane[1].u_bank.u_sram/A_CLK                clk       0.921   -0.228
+    g_lane[1].u_bank.u_sram/B_CLK                clk       0.921   -0.228
+    g_lane[2].u_bank.u_sram/A_CLK                clk       0.902   -0.247
+    g_lane[2].u_bank.u_sram/B_CLK                clk       0.900   -0.250
+    g_lane[3].u_bank.u_sram/A_CLK                clk       0.903   -0.246
+    g_lane[3].u_bank.u_sram/B_CLK                clk       0.903   -0.246
+    u_order.u_sram/A_CLK                         clk       1.093   -0.056
+
 Hold delay cells by the pin they delay (``scripts/cell_breakdown.tcl``):
 
 =============================  ============  ============
