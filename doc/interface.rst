@@ -157,7 +157,7 @@ Protocol errors
 The following descriptors are protocol errors. Each still takes its position
 in the block, and its ``fr_desc_tlast`` still ends the block, but it takes no
 payload, leaves the trellis alone, writes no sample, and sets a sticky flag
-in ``ERROR`` (see `Registers`_). Traffic goes on.
+in ``ERROR`` (see `Control port`_). Traffic goes on.
 
 * ``bits`` is 1 (flag ``BITS``).
 * ``line`` belongs to another lane, or is not active in the block
@@ -324,24 +324,24 @@ the same cycle, the write is done first. Byte strobes are ignored, and every
 write is a whole word. An address outside the map reads as 0 and ignores
 writes, with response OKAY.
 
-========  =================  ====  ===========================================
-Offset    Name               Type  Description
-========  =================  ====  ===========================================
-0x000     ``ID``             RO    0x444D_5445
-0x004     ``ENABLE``         RW    [0] enable for the whole block
-0x008     ``LANE_MODE``      RW    [L-1:0] lane ``k`` on
-0x00C     ``SHOWTIME``       RW    [15:0] line ``l`` in showtime
-0x010     ``APPLY``          RW    Write: [0] apply, [14:8] target block.
-                                   Read: [0] apply pending, [14:8] target
-0x014     ``ACTIVE``         RO    Configuration in force: [0] enable,
-                                   [7:4] lane on, [31:16] showtime
-0x020     ``ERROR``          W1C   Sticky flags, see below
-0x024     ``IRQ_ENABLE``     RW    Same layout as ``ERROR``
-0x030     ``BLOCKS_SENT``    RO    Blocks sent on the precoder bus, wraps
-0x034     ``BLOCKS_DROPPED`` RO    Blocks dropped by the read side, wraps
-0x800     ``ORDER``          RW    Line order word ``g``: low half at
-                                   0x800 + 8g, high half at 0x804 + 8g
-========  =================  ====  ===========================================
+========  ==================  ====  ===========================================
+Offset    Name                Type  Description
+========  ==================  ====  ===========================================
+0x000     ``ID``              RO    0x444D_5445
+0x004     ``ENABLE``          RW    [0] enable for the whole block
+0x008     ``LANE_MODE``       RW    [L-1:0] lane ``k`` on
+0x00C     ``SHOWTIME``        RW    [15:0] line ``l`` in showtime
+0x010     ``APPLY``           RW    Write: [0] apply, [14:8] target block.
+                                    Read: [0] apply pending, [14:8] target
+0x014     ``ACTIVE``          RO    Configuration in force: [0] enable,
+                                    [7:4] lane on, [31:16] showtime
+0x020     ``ERROR``           W1C   Sticky flags, see below
+0x024     ``IRQ_ENABLE``      RW    Same layout as ``ERROR``
+0x030     ``BLOCKS_SENT``     RO    Blocks sent on the precoder bus, wraps
+0x034     ``BLOCKS_DROPPED``  RO    Blocks dropped by the read side, wraps
+0x800     ``ORDER``           RW    Line order word ``g``: low half at
+                                    0x800 + 8g, high half at 0x804 + 8g
+========  ==================  ====  ===========================================
 
 All RW registers reset to 0 with the control domain. A write to ``APPLY``
 with bit 0 clear is ignored. ``APPLY`` [14:8] reads the target of the last

@@ -227,17 +227,15 @@ ends.
 Pins
 ~~~~
 
-====================  ======  ============================================
-Ports                 Edge    Placement
-====================  ======  ============================================
-``fr_*`` of lanes 0,1 west    at the height of the upper channel
-``fr_*`` of lanes 2,3 west    at the height of the lower channel
-``pc_*``              east    spread in bit order
-``clk``,              north   east of the middle, above the read side
-``fabric_clk``
-``s_axil_*``, resets, north   over the control band
-test ports, ``irq``
-====================  ======  ============================================
+==================================  ======  ========================================
+Ports                               Edge    Placement
+==================================  ======  ========================================
+``fr_*`` of lanes 0 and 1           west    at the height of the upper channel
+``fr_*`` of lanes 2 and 3           west    at the height of the lower channel
+``pc_*``                            east    spread in bit order
+``clk``, ``fabric_clk``             north   east of the middle, above the read side
+``s_axil_*``, resets, test ports    north   over the control band, with ``irq``
+==================================  ======  ========================================
 
 Power grid
 ~~~~~~~~~~
@@ -245,20 +243,21 @@ Power grid
 The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps. The block's supply pins are its TopMetal1 straps. Metal5 straps of a
 macro grid cross each macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` tied
-to VDD, and ``VSS!``). TopMetal2 belongs to the chip. The static IR drop
-limit is 3% per rail within the block; the chip's own grid takes its share
-above the TopMetal1 pins.
+to VDD, and ``VSS!``). TopMetal2 belongs to the chip. Of the 3% static IR
+drop allowed on each rail, 0.5% is kept for the block and the rest for the
+chip's grid above the TopMetal1 pins. Sign-off measures the block's drop
+with the supply fed only where the chip's TopMetal2 grid crosses the straps.
 
 Clocks
 ------
 
-=============  ==========  =========  ========================================
-Clock          Frequency   Period     Reaches
-=============  ==========  =========  ========================================
-``clk``        140 MHz     7.142 ns   lanes, banks, read side, order table,
-                                      status registers (about 95% of flops)
-``fabric_clk`` 70 MHz      14.284 ns  control registers
-=============  ==========  =========  ========================================
+==============  ==========  =========  ========================================
+Clock           Frequency   Period     Reaches
+==============  ==========  =========  ========================================
+``clk``         140 MHz     7.142 ns   lanes, banks, read side, order table,
+                                       status registers (about 95% of flops)
+``fabric_clk``  70 MHz      14.284 ns  control registers
+==============  ==========  =========  ========================================
 
 ``fabric_clk`` is divided 2:1 from the same source outside the block, with its
 rising edges on rising edges of ``clk``. The two are timed as synchronous, so
