@@ -143,8 +143,10 @@ signoff` from a clean checkout and an empty build folder). On that build,
 SIGNOFF PASS with 30 checks passed, the run's figures within 2% of
 `runs/signoff.csv` (`record`), and `frozen`, `rebuilt`, `levels` and
 `faults` not applicable. Sign-off noted that the kit's extra DRC rules are
-not run for a release of over 10,000 cells, so they were not run. `signoff/pending` is empty. The commits after 6d6d492 change only
-documents, records and the picture, and the release is tagged `v1.1`.
+not run for a release of over 10,000 cells, so they were not run.
+`signoff/pending` is empty. The commits after 6d6d492 change only
+documents, records, the picture and `runs/signoff.csv` as that run's
+`--record` wrote it, and the release is tagged `v1.1`.
 
 Since release 1.0 the RTL and the testbench are unchanged. The flow shares
 tie cells, stitches the scan chains again along the clock tree with
