@@ -14,6 +14,7 @@
     "rtl/tone_reorder.sv",
     "rtl/precoder_port.sv",
     "rtl/order_table.sv",
+    "rtl/revision_code.sv",
     "rtl/control_regs.sv",
     "rtl/dmt_encoder.sv"
   ],

@@ -76,6 +76,10 @@ module control_regs #(
   localparam logic [9:0] OFFSET_IRQ_ENABLE     = 10'h009;
   localparam logic [9:0] OFFSET_BLOCKS_SENT    = 10'h00C;
   localparam logic [9:0] OFFSET_BLOCKS_DROPPED = 10'h00D;
+  localparam logic [9:0] OFFSET_REVISION       = 10'h00E;
+
+  // major and minor
+  localparam logic [15:0] RELEASE = 16'h0102;
 
   logic              aw_full;
   logic              aw_take;
@@ -143,6 +147,7 @@ module control_regs #(
   logic              sent_clk;
   logic              dropped_clk;
 
+  logic [15:0]       revision;
   logic [3:0]        active_lanes_field;
   logic [6:0]        target_field;
 
@@ -516,6 +521,12 @@ module control_regs #(
   end
 
   // Select read data
+  revision_code #(
+    .VALUE (RELEASE)
+  ) u_revision (
+    .value (revision)
+  );
+
   always_comb begin
     active_lanes_field                = '0;
     active_lanes_field[LANES-1:0]     = active_lane_mode;
@@ -535,6 +546,7 @@ module control_regs #(
       OFFSET_IRQ_ENABLE:     register_value = {19'd0, irq_enable};
       OFFSET_BLOCKS_SENT:    register_value = blocks_sent;
       OFFSET_BLOCKS_DROPPED: register_value = blocks_dropped;
+      OFFSET_REVISION:       register_value = {16'd0, revision};
       default:               register_value = 32'd0;
     endcase
   end
