@@ -339,6 +339,7 @@ Offset    Name                Type  Description
 0x024     ``IRQ_ENABLE``      RW    Same layout as ``ERROR``
 0x030     ``BLOCKS_SENT``     RO    Blocks sent on the precoder bus, wraps
 0x034     ``BLOCKS_DROPPED``  RO    Blocks dropped by the read side, wraps
+0x038     ``REVISION``        RO    [15:8] major, [7:0] minor release
 0x800     ``ORDER``           RW    Line order word ``g``: low half at
                                     0x800 + 8g, high half at 0x804 + 8g
 ========  ==================  ====  ===========================================
@@ -350,6 +351,9 @@ apply since the control domain's reset, and 0 before the first. ``ERROR``,
 reset only, so a compute reset alone leaves them. The two counters are 32
 bits wide. ``BLOCKS_SENT`` counts a block in the cycle after its last beat is
 first put on the bus, whether or not the precoder has taken that beat yet.
+
+``REVISION`` reads 0x0000_0102 in release 1.2. Its bits come from tie cells,
+not registers, so no reset changes it.
 
 ``ERROR`` holds ``BITS`` in [3:0], ``LINE`` in [7:4] and ``COUNT`` in [11:8],
 one bit per lane, and ``MISMATCH`` in [12]. Writing 1 to a bit clears it.
