@@ -49,6 +49,7 @@ export MAKE_TRACKS = $(BLOCK_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(BLOCK_FLOW)/routing_layers.tcl
 export FOOTPRINT_TCL = $(BLOCK_FLOW)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
+export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(BLOCK_FLOW)/check_macros.tcl

@@ -519,7 +519,7 @@ proc tie_high {x y} {
   set best NULL
   set best_distance [expr {50.0 * $unit}]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} {
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [$inst isDoNotTouch]} {
       continue
     }
     set net [[$inst findITerm L_HI] getNet]

@@ -81,6 +81,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $tie_masters $master_name]} {
     continue
   }
+
+  # Leave dont_touch ties as they are: the revision code's pairs and the
+  # spare cells' own ties.
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   incr ties_before
   set value [dict get $tie_masters $master_name]
   foreach output [$inst getITerms] {
