@@ -64,7 +64,7 @@ export PLACE_DENSITY = 0.60
 # set just before global routing, where the placer cannot inflate cells
 # from it.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/post_global_place.tcl
 
 # Share tie cells once global placement has put their loads in place, so
 # that the placer saw only short two-pin tie nets. A tie cell has no timing
