@@ -163,6 +163,7 @@ signoff-checks:
 	scripts/scan_flush.sh $(RESULTS)/6_final.odb || status=1; \
 	scripts/xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	DESIGN=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/gating_share.tcl || status=1; \
+	$(MAKE) --no-print-directory check-ties || status=1; \
 	scripts/power_loads.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-chip-feed || status=1; \
@@ -170,6 +171,12 @@ signoff-checks:
 	grep "^cell_breakdown:\|^CELL BREAKDOWN" $(REPORTS)/cell_breakdown.txt; \
 	$(MAKE) --no-print-directory unit-image || status=1; \
 	exit $$status
+
+# Hold every tie net of the final database to the flow's bounds, since
+# lock-up latches join tie nets after the tree.
+.PHONY: check-ties
+check-ties:
+	DB=$(RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_ties.tcl
 
 # Write the IR check's feed points, where the chip's TopMetal2 grid crosses
 # the TopMetal1 straps of the final database.

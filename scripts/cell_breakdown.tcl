@@ -27,6 +27,7 @@ set kinds {
   combinational "synthesized logic: combinational"
   scan          "scan-only cells: chain port buffers, scan input delays, lock-up latches"
   scan_enable   "scan-only cells: repair buffers on scan_en"
+  spares        "spare cells: gates, flops, clock gates, their ties, diodes"
   gate_trees    "gate trees built before the tree builder"
   macro_clock   "delay cells ahead of macro clock pins"
   clock_tree    "clock tree builder"
@@ -53,6 +54,12 @@ proc cell_kind {inst} {
   }
   if {[$master getType] in {CORE_SPACER} || [regexp {^sg13g2_(fill|decap)_} $master_name]} {
     return fill
+  }
+  if {[regexp {^spare_[a-z0-9]+_[0-9]+_gate[0-9]+_(delay|root_[0-9]+|buffer_[0-9]+_[0-9]+)$} $name]} {
+    return gate_trees
+  }
+  if {[regexp {^spare_[a-z0-9]+_[0-9]+_[a-z]+[0-9]+$} $name]} {
+    return spares
   }
   if {[$master getType] in {CORE_ANTENNACELL} || [string match sg13g2_antenna* $master_name]} {
     return antenna

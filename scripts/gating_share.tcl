@@ -90,6 +90,8 @@ proc clock_origin {net} {
 # trace every flip-flop's clock pin
 set flops 0
 set gated 0
+set spare_flops 0
+set spare_gated 0
 set gates {}
 set ungated {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -99,6 +101,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     continue
   }
   incr flops
+  set spare [string match spare_* [$inst getName]]
+  incr spare_flops $spare
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     dict lappend ungated "unconnected clock pin" [$inst getName]
@@ -107,6 +111,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   lassign [clock_origin $net] kind name
   if {$kind eq "gate"} {
     incr gated
+    incr spare_gated $spare
     dict incr gates $name
   } else {
     dict lappend ungated "$kind $name" [$inst getName]
@@ -120,6 +125,7 @@ if {$flops == 0} {
 
 # report
 puts "gating_share: [dict size $gates] clock gates drive $gated flip-flops"
+puts "gating_share: $spare_gated of $spare_flops spare flip-flops behind their spare gates"
 dict for {origin names} $ungated {
   puts [format "gating_share: %5d flip-flops clocked from %s, such as %s" [llength $names] $origin [lindex $names 0]]
 }
