@@ -49,6 +49,7 @@ export MAKE_TRACKS = $(BLOCK_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(BLOCK_FLOW)/routing_layers.tcl
 export FOOTPRINT_TCL = $(BLOCK_FLOW)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
+export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(BLOCK_FLOW)/check_macros.tcl
@@ -63,7 +64,7 @@ export PLACE_DENSITY = 0.60
 # set just before global routing, where the placer cannot inflate cells
 # from it.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/post_global_place.tcl
 
 # Share tie cells once global placement has put their loads in place, so
 # that the placer saw only short two-pin tie nets. A tie cell has no timing
