@@ -60,7 +60,7 @@
       "+test=ready_gaps+payload_gaps",
       "+test=order_rewrite",
       "+test=first_join+lane_off_skew+line_join+config+lane_rejoin",
-      "+test=desc_errors",
+      "+test=desc_errors+revision",
       "+test=compute_reset+reset_skew",
       "+test=fabric_reset+reset_edges",
       "+test=single_line+odd_tones+symbol_wrap",
