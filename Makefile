@@ -170,6 +170,7 @@ signoff-checks:
 	DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/cell_breakdown.tcl > $(REPORTS)/cell_breakdown.txt 2>&1 || status=1; \
 	grep "^cell_breakdown:\|^CELL BREAKDOWN" $(REPORTS)/cell_breakdown.txt; \
 	$(MAKE) --no-print-directory unit-image || status=1; \
+	scripts/gds_digest.py $(RESULTS)/6_final.gds | tee $(REPORTS)/gds_digest.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
 # Hold every tie net of the final database to the flow's bounds, since

@@ -33,14 +33,14 @@ set low_row {
   tie0 sg13g2_tielo nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
   tie1 sg13g2_tielo inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 aoi0 sg13g2_a21oi_1 oai0 sg13g2_o21ai_1
   tie2 sg13g2_tielo xor0 sg13g2_xor2_1 mux0 sg13g2_mux2_1 buf0 sg13g2_buf_1 delay0 sg13g2_dlygate4sd3_1
-  diode0 sg13g2_antennanp diode1 sg13g2_antennanp tie3 sg13g2_tielo
+  aoi1 sg13g2_a22oi_1 diode0 sg13g2_antennanp diode1 sg13g2_antennanp tie3 sg13g2_tielo
 }
 set high_row {flop0 sg13g2_sdfrbp_1 gate0 sg13g2_slgcp_1 flop1 sg13g2_sdfrbp_1}
 set tied {
   tie0 {nand0/A nand0/B nand1/A nand1/B nor0/A nor0/B nor1/A nor1/B}
   tie1 {inv0/A inv1/A aoi0/A1 aoi0/A2 aoi0/B1 oai0/A1 oai0/A2 oai0/B1}
   tie2 {xor0/A xor0/B mux0/A0 mux0/A1 mux0/S buf0/A delay0/A}
-  tie3 {flop0/D flop1/D}
+  tie3 {flop0/D flop1/D aoi1/A1 aoi1/A2 aoi1/B1 aoi1/B2}
 }
 set cluster_area 0.0
 foreach {kind master_name} [concat $low_row $high_row] {
