@@ -309,3 +309,97 @@ were built.
      - One ``make signoff`` of the merged design (run 25). The tie bounds
        were checked on its final database with the flow's own procedure.
      - run 25
+
+Review of releases 1.2 and 1.3
+------------------------------
+
+Before their RTL was written, the two changes of releases 1.2 and 1.3 and the
+spare cell plan were reviewed against the requirements, the interface and
+the flow. The cases were worked by hand on the RTL and the release 1.1
+netlist, and two of them (R24, R25) were shown by small OpenROAD runs. The
+cases cover the modes, both resets alone, scan, the spare clock gates, and
+the timing, routing and equivalence of a change made in metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The planned count of a taken block sampled ``pc_ready`` into a spare
+       flop. The port has a minimum input delay of 0 and the spare flop's
+       clock arrives 1.15 to 1.43 ns after the pin at the fast corner, so
+       hold misses by about 0.9 ns there, and a metal-only change can add no
+       delay cell.
+     - high
+     - The count follows the fall of ``block_end``. The last beat leaves the
+       bus only when it is taken, so the count goes up one edge after the
+       take and ``pc_ready`` stays out of it. The change is a swap of the two
+       inputs of the gate that feeds the counter's clock gate.
+     - ``order_rewrite+sent_take``; sign-off hold, release 1.3
+   * - R23
+     - A block whose last beat is taken at the edge at which the compute
+       domain enters reset is never counted, which the plan did not say.
+     - low
+     - Stated in the interface.
+     - ``order_rewrite+sent_take`` (take at that edge and at the next)
+   * - R24
+     - The floorplan step removes the 16 unused revision tie cells as dead
+       logic and replaces the 16 used ones under new names, so the pairs
+       never reach placement.
+     - high
+     - The 32 cells and their nets are set ``dont_touch`` before the
+       floorplan step, and each pair is placed side by side beside its read
+       gate after global placement.
+     - ``scripts/check_floorplan.tcl`` in CI; placed database of run 27
+   * - R25
+     - Tie sharing disconnects every tied pin it regroups, and stops with
+       ODB-0370 on a ``dont_touch`` spare.
+     - high
+     - Tie sharing passes over ``dont_touch`` cells, and each spare cluster
+       keeps its own tie cells.
+     - every flow run from global placement on; ``make check-ties``
+   * - R26
+     - ``REPLACED`` sampled from ``cfg_pending`` is set although the earlier
+       configuration is adopted at the write's ``fabric_clk`` edge or at the
+       ``clk`` edge after it.
+     - medium
+     - The interface states that the pending bit is judged as ``APPLY``
+       [0] reads it in the write's cycle, and that ``ACTIVE`` shows what was
+       adopted.
+     - ``flag_clear+late_apply+replaced``
+   * - R27
+     - The release 1.3 read path for ``ERROR`` [13] and ``IRQ_ENABLE`` [13]
+       needs about nine gates if it must decode the addresses itself, more
+       than the two NAND2 of one cluster.
+     - medium
+     - The patch takes the address decodes that bit 12 already uses, and the
+       clusters hold an AOI22, so the read bit needs three spares.
+     - the release 1.3 patch, sign-off ``equiv``
+   * - R28
+     - Every spare flop in the control band is on ``fabric_clk``, although
+       the band also holds ``clk`` registers, so a later change to the
+       flags or counters finds no ``clk`` spare flop near them.
+     - low
+     - Kept as planned. The ``clk`` spares of the east and west regions and
+       the channels are the nearest, and the integration notes list them.
+     - none
+   * - R29
+     - Nothing holds the upper masks in a metal-only change: the router also
+       moves neighbouring wires, on any layer.
+     - medium
+     - Sign-off's ``frozen`` check holds Metal4 and above with Via3 and
+       above, and the release record lists every mask that changes.
+     - sign-off ``frozen``, release 1.3
+   * - R30
+     - A metal-only change can add no antenna diode, so a new branch into a
+       gate that meets its driver only through a higher layer fails above
+       about 240 um on Metal2.
+     - low
+     - Each cluster holds two unconnected diodes, and the patch keeps its
+       new wires short.
+     - sign-off ``antenna``, release 1.3

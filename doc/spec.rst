@@ -330,6 +330,63 @@ registers. In
 ``shift`` the clock gates pass the clock through their test enable, which is
 wired to ``scan_en``.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a later change of
+function can be made in the metal and via layers alone. They sit in 35
+clusters on a grid over the standard-cell area, and take 2% of it. A cluster
+holds what a small patch needs:
+
+=========================================  ======  ==============================
+Cell                                       Count   Use
+=========================================  ======  ==============================
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``      2 each  logic
+``sg13g2_inv_1``                           2       logic
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``     1 each  logic
+``sg13g2_a22oi_1``                         1       two-term selects
+``sg13g2_xor2_1``, ``sg13g2_mux2_1``       1 each  logic
+``sg13g2_buf_1``                           1       a longer branch
+``sg13g2_dlygate4sd3_1``                   1       hold on a new path
+``sg13g2_antennanp``                       2       a long new branch
+``sg13g2_sdfrbp_1``                        2       scan flops with reset
+``sg13g2_slgcp_1``                         1       the flops' clock gate
+``sg13g2_tielo``                           4       inputs held low
+=========================================  ======  ==============================
+
+The combinational spares have their inputs tied low and their outputs open,
+and are ``dont_touch`` and fixed. The two flops hang on the cluster's own
+clock gate, so they are sinks of the clock tree from the start and using one
+adds no tree cell. The gate's enable and test enable are both on
+``scan_en``, so the flops are clocked in ``shift`` and sit in the scan
+chains, and are stopped in functional use, where they take no clock power.
+A tied-off enable would stop them in ``shift`` too, because the timer holds
+a gate's output low whenever its enable is low. A spare flop's ``D`` is
+tied low and its reset is on the nearest net of its region's reset tree,
+the control reset in the control band and the compute reset elsewhere. The
+control band's gates take ``fabric_clk``, the others ``clk``. The spare
+flops count among the gated flops.
+
+The spacing follows from the wire that a spare may drive. A spare NAND2
+with its output wire may take an eighth of the period at the slow corner,
+0.89 ns. With 0.355 ns into 23.4 fF and 6.95 ns/pF beyond, and a wire of
+2.07 ohm/um and 0.194 fF/um, it reaches 467 um. A patch runs out to a
+cluster and back, so every logic cell must have a cluster within 233 um.
+The grid is laid at that bound and then tightened until the clusters take
+2% of the standard-cell area, which gives every point of a region a cluster
+within 211 um. The integration notes list the clusters by region.
+
+Because a metal-only change can place no cell, it can add neither a hold
+delay cell nor an antenna diode. A new path that needs hold margin takes a
+spare delay cell, and a long new branch into a gate takes a spare diode or
+is kept short and joined to its net on its lowest layer.
+
+The ``REVISION`` register's bits come each from its own pair of tie cells,
+a tie-high and a tie-low placed side by side beside the gate that reads the
+bit. Only one of the pair is connected. They are kept out of tie sharing
+and out of synthesis's constant folding, so that a later release can move
+any bit by the lowest metal and via layers alone.
+
 Timing budgets
 --------------
 
