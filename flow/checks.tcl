@@ -160,3 +160,25 @@ proc require_short_ties {stage fanout distance} {
     error "$stage: $misses tie nets exceed $fanout pins or $distance um (listed above)"
   }
 }
+
+# Stop the flow when a net has the name of a cell. A netlist written from
+# the database then declares the name twice, which no reader accepts, and an
+# extraction's name map gives the cell's name to the net.
+proc require_distinct_names {stage} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] 1
+  }
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[dict exists $cells [$net getName]]} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes] > 0} {
+    puts "Error: $stage: [llength $clashes] nets share a cell's name: [lrange $clashes 0 4]"
+    exit 1
+  }
+  puts "$stage: every net name differs from every cell name"
+}

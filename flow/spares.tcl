@@ -322,7 +322,7 @@ dict for {region box} $regions {
 
       # tie the inputs low
       dict for {tie pins} $tied {
-        set net [odb::dbNet_create $block ${cluster}_$tie]
+        set net [odb::dbNet_create $block ${cluster}_${tie}_low]
         [[dict get $cells $tie] findITerm L_LO] connect $net
         foreach pin $pins {
           lassign [split $pin /] kind mterm
