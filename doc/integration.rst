@@ -123,14 +123,14 @@ pins, as minimum, mean and maximum, or as a range:
 =========================================  ==================  ==================
 Clock pins                                 Slow (ns)           Fast (ns)
 =========================================  ==================  ==================
-``clk``, all registers                     0.57, 2.93, 3.72    0.21, 1.15, 1.43
-``clk``, precoder output register          0.57 to 1.19        0.21 to 0.47
-``clk``, SRAMs                             2.24 to 2.75        0.90 to 1.09
-``fabric_clk``, registers                  2.85, 3.09, 3.28    1.17, 1.27, 1.33
+``clk``, all registers                     0.55, 2.96, 3.71    0.21, 1.16, 1.45
+``clk``, precoder output register          0.55 to 1.13        0.21 to 0.46
+``clk``, SRAMs                             2.29 to 2.53        0.91 to 1.03
+``fabric_clk``, registers                  2.81, 3.14, 3.22    1.14, 1.26, 1.29
 =========================================  ==================  ==================
 
 The figures are those of ``make clock-report`` on the layout of release
-1.1 (run 26).
+1.2 (run 28).
 
 The Liberty views carry the same range as the clock tree path of each clock
 pin, so your clock tree can balance the block's registers against your own.
@@ -143,7 +143,7 @@ comes off the margin of those paths.
 
 The precoder output register hangs on an early branch of the ``clk`` tree
 near the entry, so that the precoder bus can be timed against the clock at
-the pin (below). Its clock arrives 1.7 to 2.4 ns ahead of the mean of the
+the pin (below). Its clock arrives 1.8 to 2.4 ns ahead of the mean of the
 ``clk`` registers at the slow corner.
 
 Port timing
@@ -210,7 +210,7 @@ directly on the registers.
 Scan
 ----
 
-Every flop is a scan flop, in eight chains of 584 or 585 registers. The
+Every flop is a scan flop, in eight chains of 593 or 594 registers. The
 chains are stitched after the clock tree is built. Each one covers a region
 of the core and follows the clock tree there, leaf buffer by leaf buffer
 and clock gate by clock gate, so that neighbouring registers on a chain are
@@ -220,25 +220,25 @@ next to the control port and ends on the ``fabric_clk`` registers.
 =====  ===============================  ============================  ==========================  =========
 Chain  Ports                            Clock                         Region, x by y (um)         Registers
 =====  ===============================  ============================  ==========================  =========
-0      ``scan_in[0]``, ``scan_out[0]``  ``clk``                       17 to 372 by 49 to 378      584
-1      ``scan_in[1]``, ``scan_out[1]``  ``clk``                       16 to 374 by 378 to 692     584
-2      ``scan_in[2]``, ``scan_out[2]``  ``clk``                       17 to 374 by 692 to 1047    585
-3      ``scan_in[3]``, ``scan_out[3]``  ``clk``                       374 to 780 by 94 to 866     584
-4      ``scan_in[4]``, ``scan_out[4]``  ``clk``                       781 to 1265 by 159 to 858   585
-5      ``scan_in[5]``, ``scan_out[5]``  ``clk``                       1267 to 1614 by 166 to 518  585
-6      ``scan_in[6]``, ``scan_out[6]``  ``clk``                       1266 to 1614 by 518 to 971  585
-7      ``scan_in[7]``, ``scan_out[7]``  ``clk``, then ``fabric_clk``  355 to 1204 by 809 to 1085  584
+0      ``scan_in[0]``, ``scan_out[0]``  ``clk``                       18 to 392 by 45 to 370      593
+1      ``scan_in[1]``, ``scan_out[1]``  ``clk``                       16 to 393 by 370 to 669     593
+2      ``scan_in[2]``, ``scan_out[2]``  ``clk``                       16 to 393 by 669 to 1002    593
+3      ``scan_in[3]``, ``scan_out[3]``  ``clk``                       393 to 769 by 79 to 945     593
+4      ``scan_in[4]``, ``scan_out[4]``  ``clk``                       770 to 1272 by 151 to 945   594
+5      ``scan_in[5]``, ``scan_out[5]``  ``clk``                       1273 to 1614 by 113 to 514  593
+6      ``scan_in[6]``, ``scan_out[6]``  ``clk``                       1273 to 1614 by 514 to 892  594
+7      ``scan_in[7]``, ``scan_out[7]``  ``clk``, then ``fabric_clk``  127 to 1513 by 945 to 1085  593
 =====  ===============================  ============================  ==========================  =========
 
-The regions and lengths are those of release 1.1. The order is worked out again
+The regions and lengths are those of release 1.2 (run 28), spare flops included. The order is worked out again
 at every build from the placement and the tree, so the registers at the ends
 of a chain can change from one build to the next. Read them from the
 netlist with ``scripts/scan_flush.sh``, which traces every chain.
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clock pins at
 25 MHz from one source with rising edges aligned. ``scan_en`` also opens
-every clock gate through its test enable. A full load takes 585 shift
-cycles, 23.4 us. ``scan_in[7]`` is timed against ``clk`` and
+every clock gate through its test enable. A full load takes 594 shift
+cycles, 23.8 us. ``scan_in[7]`` is timed against ``clk`` and
 ``scan_out[7]`` against ``fabric_clk``. The shift budgets are in
 ``dmt_encoder_shift.sdc``.
 
@@ -256,21 +256,45 @@ Every chain starts and ends on a register clocked within 0.2 ns of its
 clock's mean arrival at the slow corner, because the scan ports are timed
 from that mean, so the hop from the first register into the rest of its
 chain, or from the precoder output register into the last one, can need a
-latch too. Release 1.1 has four. The last column compares the mean clock
-arrivals of the two registers at the slow corner.
+latch too. Release 1.2 has three.
 
-=================  =====  =========  ==========================================  =======================================================  =================
-Latch              Chain  At (um)    From                                        To                                                       To is clocked
-=================  =====  =========  ==========================================  =======================================================  =================
-``scan_lockup_0``  7      714, 941   ``u_reader.block_lines[6]``                 ``u_control.cfg_target[1]``                              on ``fabric_clk``
-``scan_lockup_1``  6      1599, 559  ``u_port.g_slot[2].data_store[5]``          ``u_reorder.g_position[14].g_slot[1].sample_store[9]``   1.86 ns later
-``scan_lockup_2``  5      1601, 200  ``u_port.g_slot[1].data_store[1]``          ``u_reorder.g_position[9].g_slot[1].sample_store[12]``   1.77 ns later
-``scan_lockup_3``  4      1256, 688  ``u_port.sent[0]``                          ``u_reorder.g_position[9].g_slot[1].sample_store[3]``    1.66 ns later
-=================  =====  =========  ==========================================  =======================================================  =================
+=================  =====  ==========  ==========================================  =======================================================
+Latch              Chain  At (um)     From                                        To
+=================  =====  ==========  ==========================================  =======================================================
+``scan_lockup_0``  7      900, 945    ``u_order.staged_low[29]``                  ``u_control.showtime_stage[8]``, on ``fabric_clk``
+``scan_lockup_1``  6      1604, 537   ``u_port.g_slot[2].data_store[4]``          ``u_reorder.g_position[6].g_slot[0].sample_store[31]``
+``scan_lockup_2``  5      1440, 461   ``u_port.pc_tone[7]``                       ``u_reorder.g_position[13].g_slot[1].sample_store[13]``
+=================  =====  ==========  ==========================================  =======================================================
 
 Two of the latches have a tie cell of their own beside them
 (``scan_lockup_tie_*``), where no tie-high net within 50 um had a load to
 spare.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries 35 clusters of spare cells for changes
+made in metal alone. Their mix, spacing and clock gates are given in the
+specification, section Spare cells. Each cluster is named
+``spare_<region>_<index>``, and its cells by kind and number, for example
+``spare_north_4_nand0`` or ``spare_east_6_flop1``. The table is that of run
+28 (release 1.2).
+
+==========  ========  ============  ===========  ======================  ===================
+Region      Clusters  Grid          Spare flops  Gate clock              Flop reset
+==========  ========  ============  ===========  ======================  ===================
+West        12        2 x 6         24           ``clk``                 compute
+East        10        2 x 5         20           ``clk``                 compute
+North band  7         7 x 1         14           ``fabric_clk``          control
+Channel 0   3         3 x 1         6            ``clk``                 compute
+Channel 1   3         3 x 1         6            ``clk``                 compute
+All         35                      70
+==========  ========  ============  ===========  ======================  ===================
+
+The 770 spare cells take 11,685 um\ :sup:`2`, 2.1% of release 1.1's
+standard-cell area, and no logic cell lies farther than 221 um from a
+cluster. The spare flops are in the scan chains like every other flop, so a
+chain's order and length change with them.
 
 Views
 -----

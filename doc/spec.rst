@@ -154,23 +154,24 @@ Placed cells
 The first estimate was about 3,400 cells for each lane, 3,000 for the read side
 and 1,000 for control and the order table, 17,600 in all, and about 22,000
 placed cells with repair and the clock tree. The routed block of release
-1.1 (run 26) places 31,778 standard cells (554,747 um\ :sup:`2`), fill not
-counted. Synthesis gives 26,822 cells, and the floorplan step removes 2,303
-of its buffers, which leaves 24,519 cells of logic. The flow adds the rest.
+1.2 (run 28) places 32,475 standard cells (565,512 um\ :sup:`2`), fill not
+counted. Synthesis gives 26,811 cells, and the floorplan step removes 2,347
+of its buffers, which leaves 24,464 cells of logic. The flow adds the rest.
 
 =========================================  ======  ============
 Kind                                       Cells   Area (um2)
 =========================================  ======  ============
-Logic: flops (all scan flops)              4,676   297,041
+Logic: flops (all scan flops)              4,676   297,025
 Logic: clock gates                         184     5,675
-Logic: combinational                       19,659  174,981
-Repair and port buffers                    3,259   27,131
-Clock tree, with the gates' own trees      1,245   19,064
-Hold delay cells                           1,195   19,505
-Scan only (``scan_en``, ports, latches)    803     5,951
-Tie cells                                  705     5,117
-Antenna diodes                             52      283
-Placed cells                               31,778  554,747
+Logic: combinational                       19,604  174,689
+Repair and port buffers                    3,178   25,913
+Clock tree, with the gates' own trees      1,324   20,368
+Hold delay cells                           1,130   18,443
+Scan only (``scan_en``, ports, latches)    831     6,145
+Spare cells                                770     11,685
+Tie cells                                  735     5,334
+Antenna diodes                             43      234
+Placed cells                               32,475  565,512
 =========================================  ======  ============
 
 Tie cells are shared. Every flop of the kit has a reset input, so each of
@@ -179,13 +180,13 @@ the macros' BIST, bit-mask, unused-port and delay pins are tied too. One
 tie cell serves at most 8 pins, the library's default fanout limit, all
 within 100 um of it, which keeps each tie net well under the library's
 default 0.3 pF (the derivation is in ``flow/config.mk``). The macros' pins
-are served from tie cells in the row beside their pin edge. That gives 540
-tie cells on flop resets, 163 at macro pins and 2 on block outputs, against
-5,252 when each pin had a tie cell of its own (release 1.0).
+are served from tie cells in the row beside their pin edge. That gives 538
+tie cells on flop resets, 163 at macro pins, 2 on block outputs and the 32
+of the revision pairs, against 5,252 when each pin had a tie cell of its own
+(release 1.0). The spare clusters' tie cells count among the spare cells.
 
-Of the hold delay cells, 262 sit at the macro inputs (230 of them on bank
-write data), 125 on scan chain hops and 4 on the path from ``pc_ready`` to
-the stall register. The lanes' write registers are clocked 0.7 to 1.4 ns
+Of the hold delay cells, 184 sit at the macro inputs (154 of them on bank
+write data), 138 on scan chain hops and 6 on paths from ``pc_ready``. The lanes' write registers are clocked 0.7 to 1.4 ns
 after the bank clock pins at the slow corner, which covers most of the
 macros' hold, and the rest is made up by delay cells inside the pins'
 negative setup. The scan hops need few, because the chains follow the
@@ -312,7 +313,8 @@ Mode       Clocks             Conditions
 Scan
 ~~~~
 
-Every flop is a scan flop, in eight chains of 584 or 585 registers. The
+Every flop is a scan flop, in eight chains of 593 or 594 registers, the
+spare flops included. The
 chains are first stitched by placement, so that the placer sees them, and
 stitched again once the clock tree is built. Each chain then covers one
 region of the floorplan and walks the tree from its latest branches to its
