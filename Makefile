@@ -22,6 +22,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 VIEWS := $(CURDIR)/build/views
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/dmt_encoder
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_CONFIG ?= signoff/dmt_encoder.toml
+DESIGN_JSON ?= design.json
+PLACED_DB ?= $(BASE_RESULTS)/3_place.odb
 
 .PHONY: synth floorplan place place-report place-image check-floorplan early clean-place clean-flow
 .PHONY: cts grt route final extract clock-report unit-image routed-image views eco signoff signoff-checks
@@ -80,7 +83,7 @@ clock-report:
 
 # Cells coloured by unit on the final database, for the README.
 unit-image:
-	cd $(CURDIR) && DATABASE=$(RESULTS)/6_final.odb UNIT_MAP=$(REPORTS)/unit_map.txt openroad -no_init -exit flow/unit_map.tcl
+	cd $(CURDIR) && DATABASE=$(RESULTS)/6_final.odb UNIT_MAP=$(REPORTS)/unit_map.txt SPARE_PATCH=$(SPARE_PATCH) openroad -no_init -exit flow/unit_map.tcl
 	cd $(CURDIR) && UNIT_MAP=$(REPORTS)/unit_map.txt IMAGE=$(RESULTS)/units.png klayout -zz -r flow/render_units.py
 
 routed-image:
@@ -141,14 +144,82 @@ eco:
 	$(ORFS_ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory VARIANT=eco extract
 
-# Rebuild from a clean tree to GDS through the repair, write the views, then
-# run sign-off and the project's own checks on the repaired layout.
+# Release 1.3 is a metal-only change on release 1.2's routed database. The
+# base is rebuilt from release 1.2's own commit, so that its RTL and scripts
+# stay exactly as signed off, and its GDS digest is held to the one that
+# release 1.2's run recorded.
+RELEASE_1_2 := $(shell cat eco/release_1_2.commit 2>/dev/null)
+BASE_TREE := $(CURDIR)/build/release-1.2
+BASE_FINAL := $(BASE_TREE)/build/flow/results/ihp-sg13g2/dmt_encoder/eco
+MECO_SOURCE := $(CURDIR)/build/meco/source
+MECO_RESULTS := $(WORK)/results/ihp-sg13g2/dmt_encoder/meco
+MECO_REPORTS := $(WORK)/reports/ihp-sg13g2/dmt_encoder/meco
+MECO_LOGS := $(WORK)/logs/ihp-sg13g2/dmt_encoder/meco
+MECO_SYNTH := $(WORK)/results/ihp-sg13g2/dmt_encoder/meco_synth
+
+.PHONY: base-1.2 check-base-1.2 meco-source meco-synth meco
+
+# Build release 1.2 to its repaired GDS from its commit, in a tree of its own.
+base-1.2:
+	test -n "$(RELEASE_1_2)" || { echo "base-1.2: eco/release_1_2.commit is missing"; exit 1; }
+	rm -rf $(BASE_TREE)
+	mkdir -p $(BASE_TREE)
+	git archive $(RELEASE_1_2) | tar -x -C $(BASE_TREE)
+	$(MAKE) --no-print-directory -C $(BASE_TREE) place NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory -C $(BASE_TREE) final NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory -C $(BASE_TREE) eco NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory check-base-1.2
+
+# The rebuilt base must be release 1.2's layout, byte for byte but for the
+# stream's dates.
+check-base-1.2:
+	scripts/gds_digest.py $(BASE_FINAL)/6_final.gds | tee $(CURDIR)/build/release-1.2.gds.sha256
+	@test "$$(cut -d' ' -f1 build/release-1.2.gds.sha256)" = "$$(cut -d' ' -f1 eco/release_1_2.gds.sha256)" \
+	  && echo "check-base-1.2: GDS digest equals release 1.2's" \
+	  || { echo "check-base-1.2: FAIL GDS digest differs from eco/release_1_2.gds.sha256"; exit 1; }
+
+# Apply the change to a copy of the RTL, model, bench and design description.
+meco-source:
+	rm -rf $(MECO_SOURCE)
+	mkdir -p $(MECO_SOURCE)
+	cp -r rtl model tb tests design.json $(MECO_SOURCE)
+	patch -d $(MECO_SOURCE) -p1 --no-backup-if-mismatch < eco/release_1_3.patch
+	python3 scripts/relocate_design.py $(MECO_SOURCE)/design.json build/meco/source > build/meco/design.json
+
+# Synthesize the changed RTL, for sign-off's equivalence proof of the patch.
+MECO_RTL = $(shell python3 -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("build/meco/design.json"))["files"]))')
+
+meco-synth: meco-source
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=meco_synth \
+	  NUM_CORES=$(NUM_CORES) BLOCK_RTL="$(MECO_RTL)" synth
+
+# Connect the spares as eco/meco_connections.tcl lists, route the changed
+# nets and write the result as the flow variant meco.
+ORFS_MECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=meco \
+	NUM_CORES=$(NUM_CORES) BLOCK_RTL="$(RTL)"
+
+meco:
+	mkdir -p $(MECO_RESULTS) $(MECO_REPORTS) $(MECO_LOGS)
+	cp $(BASE_FINAL)/6_1_fill.sdc $(MECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_MECO) run RUN_SCRIPT=$(CURDIR)/flow/meco.tcl RUN_LOG_NAME_STEM=5_5_meco \
+	  MECO_INPUT=$(BASE_FINAL)/6_final.odb MECO_PATCH=$(CURDIR)/eco/meco_connections.tcl
+	test -f $(MECO_RESULTS)/6_1_fill.odb
+	$(ORFS_MECO) do-6_report do-gds
+	$(MAKE) --no-print-directory VARIANT=meco extract
+
+# Rebuild release 1.2 from its commit, make the metal-only change of
+# release 1.3 on it, write the views, then run sign-off and the project's
+# own checks on the changed layout.
 signoff:
-	rm -rf $(WORK) $(VIEWS)
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory VARIANT=eco signoff-checks
+	rm -rf $(WORK) $(VIEWS) $(CURDIR)/build/meco $(BASE_TREE)
+	$(MAKE) --no-print-directory base-1.2
+	$(MAKE) --no-print-directory meco-synth
+	$(MAKE) --no-print-directory meco
+	$(MAKE) --no-print-directory VARIANT=meco SIGNOFF_CONFIG=signoff/dmt_encoder_meco.toml \
+	  SIGNOFF_OUT=$(CURDIR)/build/signoff/dmt_encoder-meco DESIGN_JSON=build/meco/design.json \
+	  PLACED_DB=$(BASE_TREE)/build/flow/results/ihp-sg13g2/dmt_encoder/base/3_place.odb SPARE_PATCH=$(CURDIR)/eco/meco_connections.tcl signoff-checks
 
 # Every step runs, and any failure fails the target at the end. The run's
 # main figures are written to runs/signoff.csv, to be committed with the
@@ -156,15 +227,15 @@ signoff:
 signoff-checks:
 	$(MAKE) --no-print-directory views
 	status=0; \
-	signoff run signoff/dmt_encoder.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	PLACED_ODB=$(BASE_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	PLACED_ODB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/run_model_kat.sh || status=1; \
 	scripts/scan_flush.sh $(RESULTS)/6_final.odb || status=1; \
 	scripts/xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	DESIGN=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/gating_share.tcl || status=1; \
 	$(MAKE) --no-print-directory check-ties || status=1; \
-	scripts/power_loads.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
+	DESIGN_JSON=$(DESIGN_JSON) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) scripts/power_loads.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-chip-feed || status=1; \
 	DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/cell_breakdown.tcl > $(REPORTS)/cell_breakdown.txt 2>&1 || status=1; \

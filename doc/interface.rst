@@ -349,16 +349,42 @@ with bit 0 clear is ignored. ``APPLY`` [14:8] reads the target of the last
 apply since the control domain's reset, and 0 before the first. ``ERROR``,
 ``BLOCKS_SENT`` and ``BLOCKS_DROPPED`` are reset by the control domain's
 reset only, so a compute reset alone leaves them. The two counters are 32
-bits wide. ``BLOCKS_SENT`` counts a block in the cycle after its last beat is
-first put on the bus, whether or not the precoder has taken that beat yet.
+bits wide.
 
-``REVISION`` reads 0x0000_0102 in release 1.2. Its bits come from tie cells,
+``BLOCKS_SENT`` counts a block once the precoder has taken its last beat,
+the beat with ``pc_last`` high and ``pc_tone[4:0]`` = 31. The precoder takes
+a beat at the ``clk`` edge at which ``pc_valid`` and ``pc_ready`` are both
+high, and the count goes up at the next ``clk`` edge. A block whose last beat
+waits for ``pc_ready`` is not counted while it waits. A block whose last
+beat is taken at the ``clk`` edge at which the compute domain enters reset
+is not counted. Release 1.2
+counted a block in the cycle after its last beat was first put on the bus,
+whether or not the precoder had taken it.
+
+``REVISION`` reads 0x0000_0103 in release 1.3 and 0x0000_0102 in release 1.2. Its bits come from tie cells,
 not registers, so no reset changes it.
 
 ``ERROR`` holds ``BITS`` in [3:0], ``LINE`` in [7:4] and ``COUNT`` in [11:8],
-one bit per lane, and ``MISMATCH`` in [12]. Writing 1 to a bit clears it.
-``irq`` is high while any bit of ``ERROR`` is set together with its bit of
-``IRQ_ENABLE``. A flag raised in the cycle of its clear stays set.
+one bit per lane, ``MISMATCH`` in [12] and ``REPLACED`` in [13]. Writing 1 to
+a bit clears it. ``irq`` is high while any bit of ``ERROR`` is set together
+with its bit of ``IRQ_ENABLE``. A flag raised in the cycle of its clear stays
+set.
+
+``REPLACED`` is set by a write to ``APPLY`` with bit 0 set that finds a
+configuration pending, and the write still replaces that configuration. The
+pending bit is judged as ``APPLY`` [0] would read it in the ``fabric_clk``
+cycle that carries out the write. The compute side can still adopt the
+earlier configuration at the edge that ends that cycle or at the ``clk``
+edge after it, and ``REPLACED`` is then set all the same. ``ACTIVE`` shows
+which configuration is in force. A control reset alone leaves a pending
+configuration pending, so the first ``APPLY`` after it sets ``REPLACED``.
+``REPLACED``
+is raised and cleared only by control-port writes, which are carried out
+one at a time, so a raise never meets its own clear. Like the other flags it
+is reset by the control domain's reset only. While the compute domain is in
+reset nothing is pending, so an ``APPLY`` then does not set it. Release 1.2
+has no ``REPLACED``, and ``ERROR`` [13] and ``IRQ_ENABLE`` [13] read 0
+there.
 
 Configuration
 ~~~~~~~~~~~~~

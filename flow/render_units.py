@@ -17,6 +17,8 @@ colours = [
     ("order", 0x9467bd),
     ("control", 0xff7f0e),
     ("macro", 0x505050),
+    ("spare", 0x000000),
+    ("spare_used", 0xff00ff),
 ]
 
 # build a layout with one layer per unit

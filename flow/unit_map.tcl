@@ -20,6 +20,20 @@ proc unit_of_name {name} {
   return ""
 }
 
+# Spares are drawn apart, and those that a patch file takes into use apart
+# again. Their boxes are grown by 4 um, or a cluster would be a few pixels.
+set used [dict create]
+if {[info exists ::env(SPARE_PATCH)] && $::env(SPARE_PATCH) ne ""} {
+  set patch [open $::env(SPARE_PATCH)]
+  foreach line [split [read $patch] "\n"] {
+    if {[regexp {^use_spare (\S+)} $line -> name]} {
+      dict set used $name 1
+    }
+  }
+  close $patch
+}
+set grow [expr {4.0 * $unit}]
+
 # Give named cells their unit, then let every other logic cell take the
 # unit that most of its named neighbours have, a few rounds over.
 set units [dict create]
@@ -74,6 +88,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK"} {
     set found macro
+  } elseif {[string match spare_* $name]} {
+    set found [expr {[dict exists $used $name] ? "spare_used" : "spare"}]
+    puts $out "$found [expr {([$box xMin] - $grow) / double($unit)}] [expr {([$box yMin] - $grow) / double($unit)}] [expr {([$box xMax] + $grow) / double($unit)}] [expr {([$box yMax] + $grow) / double($unit)}]"
+    continue
   } elseif {[dict exists $units $name]} {
     set found [dict get $units $name]
   } elseif {[$master getType] eq "CORE" && ![string match sg13g2_fill* [$master getName]]} {

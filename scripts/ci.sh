@@ -36,6 +36,17 @@ step "sign-off: lock, design, bench, coverage, mutants"
 signoff run signoff/dmt_encoder.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 tally $?
 
+# Release 1.3's function, on a copy of the sources with its change applied
+step "sign-off of the release 1.3 change: design, bench, coverage, mutants"
+if make --no-print-directory meco-source > build/ci/meco_source.log 2>&1; then
+  signoff run signoff/dmt_encoder_meco.toml --only design,bench,coverage,mutants --out build/ci/signoff-function-meco
+  tally $?
+else
+  tail -20 build/ci/meco_source.log
+  echo "ci: the release 1.3 change does not apply"
+  tally 1
+fi
+
 step "waiting for the flow"
 if wait $flow; then
   grep -E "^(ok|FAIL) |check_floorplan" build/ci/flow.log | tail -40

@@ -1,0 +1,1 @@
+dac5c69b2a5edc181614cca8df90d5a5252521b2

@@ -1,0 +1,100 @@
+# Release 1.3: the metal-only change on release 1.2's repaired database.
+# make meco-source applies eco/release_1_3.patch to a copy of the sources,
+# make meco-synth synthesizes it, and the spares are connected as
+# eco/meco_connections.tcl lists.
+include = ["signoff/dmt_encoder.limits.toml", "signoff/dmt_encoder.feed.toml"]
+design = "build/meco/design.json"
+name = "dmt_encoder-meco"
+
+# About 35,000 cells with five SRAMs: the equivalence proofs, the decks and
+# gate simulation need more than the default time-outs.
+patience = 4
+
+# The flow variant whose results are judged (-D variant=NAME).
+[vars]
+variant = "meco"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/dmt_encoder/meco_synth/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dmt_encoder/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dmt_encoder/$variant/6_final.gds"
+
+# Every base layer, the placement, the clock tree and the pins stay as
+# release 1.2 has them, and so do the top layers of the grid. The new wires
+# are drawn on Metal2 and Metal3 only, but five of the reconnected nets had
+# wiring on Metal4 and Metal5 in release 1.2, which goes with their old
+# routes, so those layers and Via3 and Via4 change by removal.
+[frozen]
+start = "build/release-1.2/build/flow/results/ihp-sg13g2/dmt_encoder/eco/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "release 1.3 changes function through spare cells and wiring on Metal1 to Metal5 only, so that the base masks and the top metal masks of release 1.2 are reused"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The bench measures the lane latency at the bank's write port. The model is
+# the kit's behavioural core, unchanged, with a monitor of port A writes.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/bank_macro_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+# The precoder bus has 2.29 ns from the clock at the pin, so its output
+# register hangs on an early branch of the clk tree at about 1.3 ns, well
+# ahead of the tree's mean arrival.
+[[timing.offset]]
+name = ["u_port.g_slot*", "u_port.pc_tone*", "u_port.pc_line*", "u_port.pc_last*", "u_port.pc_valid*", "u_port.send_beat*", "u_port.sent*"]
+reason = "precoder output register on an early clk branch: its outputs have 2.29 ns from the clock at the pin for insertion, clock to output and the port buffer"
+
+
+# Resets: each enters its own synchronizer, which passes assertion and
+# release on its clock. In shift mode test_mode bypasses the synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by a two-stage synchronizer on its own clock, so that the domain enters and leaves reset at a clock edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while the chains shift"
+
+# The gain scaler's saturation arms are unreachable: a point coordinate is
+# at most 191 and a gain below 4, so a scaled coordinate stays within 764.
+[[coverage.exclude]]
+module = "gain_scaler"
+text = ["over_negative ? 16'h8000", "over_positive ? 16'h7fff"]
+reason = "points of at most 191 times gains below 4 stay within 764, far inside the 16-bit limits, so neither saturation arm can be taken"
+
+# AXI4-Lite control port
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
+reason = "every register is a whole 32-bit word, so the two low address bits select nothing, and the byte strobes are ignored as the interface specification states"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of each response is always 0"
+
+# Scan lock-up latches, added with the chains after the clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches on scan hops that change clock or run into a later clock branch, open while the launching register's clock is low; with scan_en low they reach only SCD pins, which the scan multiplexers then ignore"
