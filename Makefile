@@ -157,7 +157,7 @@ MECO_REPORTS := $(WORK)/reports/ihp-sg13g2/dmt_encoder/meco
 MECO_LOGS := $(WORK)/logs/ihp-sg13g2/dmt_encoder/meco
 MECO_SYNTH := $(WORK)/results/ihp-sg13g2/dmt_encoder/meco_synth
 
-.PHONY: base-1.2 check-base-1.2 meco-source meco-synth meco
+.PHONY: base-1.2 check-base-1.2 check-meco-connections meco-source meco-synth meco
 
 # Build release 1.2 to its repaired GDS from its commit, in a tree of its own.
 base-1.2:
@@ -177,6 +177,13 @@ check-base-1.2:
 	@test "$$(cut -d' ' -f1 build/release-1.2.gds.sha256)" = "$$(cut -d' ' -f1 eco/release_1_2.gds.sha256)" \
 	  && echo "check-base-1.2: GDS digest equals release 1.2's" \
 	  || { echo "check-base-1.2: FAIL GDS digest differs from eco/release_1_2.gds.sha256"; exit 1; }
+
+# The committed patch must name the cells and nets of the rebuilt base.
+check-meco-connections:
+	python3 eco/write_connections.py $(BASE_FINAL)/6_final.v $(BASE_FINAL)/6_final.def > $(CURDIR)/build/meco_connections.tcl
+	@cmp eco/meco_connections.tcl build/meco_connections.tcl \
+	  && echo "check-meco-connections: eco/meco_connections.tcl matches release 1.2's netlist" \
+	  || { echo "check-meco-connections: FAIL eco/meco_connections.tcl differs, see build/meco_connections.tcl"; exit 1; }
 
 # Apply the change to a copy of the RTL, model, bench and design description.
 meco-source:
@@ -215,6 +222,7 @@ meco:
 signoff:
 	rm -rf $(WORK) $(VIEWS) $(CURDIR)/build/meco $(BASE_TREE)
 	$(MAKE) --no-print-directory base-1.2
+	$(MAKE) --no-print-directory check-meco-connections
 	$(MAKE) --no-print-directory meco-synth
 	$(MAKE) --no-print-directory meco
 	$(MAKE) --no-print-directory VARIANT=meco SIGNOFF_CONFIG=signoff/dmt_encoder_meco.toml \

@@ -1,5 +1,5 @@
 # Release 1.3 patch on release 1.2's database
-# Written by eco/write_connections.py from release 1.2's final netlist and DEF (run 28); spares of spare_north_3, spare_north_2 and spare_north_4
+# Written by eco/write_connections.py from release 1.2's final netlist and DEF; spares of spare_north_3, spare_north_2 and spare_north_4
 
 # count a block on the take of its last beat
 connect {_37414_} A_N {net {u_port.block_end}}

@@ -207,7 +207,7 @@ def main():
     out = []
     emit = out.append
     emit("# Release 1.3 patch on release 1.2's database")
-    emit(f"# Written by eco/write_connections.py from {sys.argv[1].split('/')[-1]}; spares of {first}, {second} and {third}")
+    emit(f"# Written by eco/write_connections.py from release 1.2's final netlist and DEF; spares of {first}, {second} and {third}")
     emit("")
 
     emit("# count a block on the take of its last beat")
