@@ -157,7 +157,7 @@ MECO_REPORTS := $(WORK)/reports/ihp-sg13g2/dmt_encoder/meco
 MECO_LOGS := $(WORK)/logs/ihp-sg13g2/dmt_encoder/meco
 MECO_SYNTH := $(WORK)/results/ihp-sg13g2/dmt_encoder/meco_synth
 
-.PHONY: base-1.2 check-base-1.2 check-meco-connections meco-source meco-synth meco
+.PHONY: base-1.2 check-base-1.2 check-meco-connections meco-source meco-synth meco patch-paths
 
 # Build release 1.2 to its repaired GDS from its commit, in a tree of its own.
 base-1.2:
@@ -215,6 +215,15 @@ meco:
 	test -f $(MECO_RESULTS)/6_1_fill.odb
 	$(ORFS_MECO) do-6_report do-gds
 	$(MAKE) --no-print-directory VARIANT=meco extract
+
+# Worst setup and hold paths through the patch, at slow and fast.
+patch-paths:
+	cd $(CURDIR) && for corner in slow fast; do \
+	  CORNER=$$corner DATABASE=$(MECO_RESULTS)/6_final.odb SPEF_STEM=$(MECO_RESULTS)/6_final SDC=constraints/func.sdc \
+	    PATCH=eco/meco_connections.tcl FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit scripts/patch_paths.tcl > $(MECO_REPORTS)/patch_paths_$$corner.rpt 2>&1 || exit 1; \
+	  grep "^patch_paths" $(MECO_REPORTS)/patch_paths_$$corner.rpt; \
+	done
 
 # Rebuild release 1.2 from its commit, make the metal-only change of
 # release 1.3 on it, write the views, then run sign-off and the project's
