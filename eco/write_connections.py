@@ -120,9 +120,10 @@ def main():
     irq_enable_enable = pin_net(cell("u_control.u_irq_enable_gate.u_cell"), "GATE")
     irq_flop = cell("u_control.irq$")
     rdata_flop = cell("u_control.s_axil_rdata[13]$")
-    write_data = pin_net(cell("u_control.showtime_stage[13]$"), "D")
-    if pin_net(cell("u_control.cfg_target[5]$"), "D") != write_data:
-        fail("showtime_stage[13] and cfg_target[5] do not share w_data[13]")
+    # w_data[13] straight from its register. The delayed copy that the
+    # staging registers take also drives the order table's data input, whose
+    # slew limit a longer wire would break.
+    write_data = pin_net(cell("u_control.window_write_data[13]$"), "Q")
     pending = "cfg_pending"
     if pending not in drivers:
         fail("no net cfg_pending")
@@ -190,19 +191,22 @@ def main():
     replaced_flop = flop(first)
     enable_flop = flop(second)
 
-    # Take cfg_pending from the buffered copy whose loads lie nearest the
-    # REPLACED cluster, so that its register drives no longer wire.
-    copies = []
-    stack = [pending]
-    while stack:
-        net = stack.pop()
-        spots = [place(name) for name, pin in loads.get(net, []) if odb_name(name) in places]
-        if spots:
-            copies.append((min(distance(spot, place(first + "_nand0")) for spot in spots), net))
-        stack.extend(cells[name][1]["X"] for name, pin in loads.get(net, [])
-                     if cells[name][0].startswith("sg13g2_buf"))
-    pending = sorted(copies)[0][1]
-    control_reset = pin_net(replaced_flop, "RESET_B")
+    # Take a signal from the buffered copy whose loads lie nearest the
+    # cluster that uses it, so that its driver takes no long new wire.
+    def nearest_copy(root, cluster):
+        copies = []
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            spots = [place(name) for name, pin in loads.get(net, []) if odb_name(name) in places]
+            if spots:
+                copies.append((min(distance(spot, place(cluster + "_nand0")) for spot in spots), net))
+            stack.extend(cells[name][1]["X"] for name, pin in loads.get(net, [])
+                         if cells[name][0].startswith("sg13g2_buf"))
+        return sorted(copies)[0][1]
+
+    pending = nearest_copy(pending, first)
+    control_reset = nearest_copy(pin_net(replaced_flop, "RESET_B"), first)
 
     out = []
     emit = out.append
