@@ -392,8 +392,11 @@ the timing, routing and equivalence of a change made in metal alone.
      - Nothing holds the upper masks in a metal-only change: the router also
        moves neighbouring wires, on any layer.
      - medium
-     - Sign-off's ``frozen`` check holds Metal4 and above with Via3 and
-       above, and the release record lists every mask that changes.
+     - The new wires are routed like the repair's, and sign-off's
+       ``frozen`` check holds the base layers, the placement, the clock tree
+       and the top metal. Two of the nets that the change must reconnect
+       had Metal4 and Metal5 wiring, so those masks change whatever the new
+       wires use, and the release record lists every mask that changes.
      - sign-off ``frozen``, release 1.3
    * - R30
      - A metal-only change can add no antenna diode, so a new branch into a

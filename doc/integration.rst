@@ -296,6 +296,33 @@ standard-cell area, and no logic cell lies farther than 221 um from a
 cluster. The spare flops are in the scan chains like every other flop, so a
 chain's order and length change with them.
 
+Release 1.3 patch
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 uses 12 of the 770 spare cells, in three clusters of the north
+band, and re-pins two existing gates. The patch is
+``eco/meco_connections.tcl``.
+
+=======================  ============  ====  =========  ==========================================
+Kind                     Cell          Used  Remaining  Use in release 1.3
+=======================  ============  ====  =========  ==========================================
+Scan flop with reset     sdfrbp_1      2     68         ``REPLACED``, ``IRQ_ENABLE`` [13]
+Clock gate               slgcp_1       2     33         their clocks
+NAND2                    nand2_1       2     68         clear of ``REPLACED``, read bit 13
+AOI22                    a22oi_1       2     33         next ``REPLACED``, read select
+Inverter                 inv_1         2     68         next ``REPLACED``, ``irq``
+AOI21                    a21oi_1       1     34         ``irq``
+NOR2                     nor2_1        1     69         read bit 13
+OAI21, XOR2, MUX2        (each)        0     35         none
+Buffer, delay cell       (each)        0     35         none
+Antenna diode            antennanp     0     70         none
+=======================  ============  ====  =========  ==========================================
+
+``spare_north_3``'s gate is now open whenever the control domain is out of
+reset, and ``spare_north_2``'s on every ``IRQ_ENABLE`` write, so the other
+flop of each cluster can only serve a register clocked the same way. The
+remaining clusters are as release 1.2 left them.
+
 Views
 -----
 
