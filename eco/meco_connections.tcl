@@ -11,7 +11,7 @@ use_spare spare_north_3_gate0 sg13g2_slgcp_1 "REPLACED clock, open out of contro
 use_spare spare_north_3_nand0 sg13g2_nand2_1 "clear of REPLACED, active low"
 use_spare spare_north_3_aoi1 sg13g2_a22oi_1 "next REPLACED, active low"
 use_spare spare_north_3_inv0 sg13g2_inv_1 "next REPLACED"
-connect spare_north_3_gate0 GATE {net {net14314}}
+connect spare_north_3_gate0 GATE {net {control_rst_n}}
 connect spare_north_3_nand0 A {net {u_control.u_clear_gate.enable}}
 connect spare_north_3_nand0 B {net {u_control.window_write_data\[13\]}}
 connect spare_north_3_nand0 Y {new spare_north_3_replaced_clear_n}

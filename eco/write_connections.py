@@ -199,7 +199,8 @@ def main():
         while stack:
             net = stack.pop()
             spots = [place(name) for name, pin in loads.get(net, []) if odb_name(name) in places]
-            if spots:
+            # leave the library's fanout limit of 8 room for the new load
+            if spots and len(loads.get(net, [])) < 8:
                 copies.append((min(distance(spot, place(cluster + "_nand0")) for spot in spots), net))
             stack.extend(cells[name][1]["X"] for name, pin in loads.get(net, [])
                          if cells[name][0].startswith("sg13g2_buf"))
@@ -283,6 +284,18 @@ def main():
     reader, reader_pin = revision_reader
     emit("# REVISION 0x0103")
     emit(f"connect {{{odb_name(reader)}}} {reader_pin} {{net {{u_control.u_revision.g_bit\\[0\\].high}}}}")
+    # Every existing net keeps within the fanout limit of 8 with its new
+    # loads; the pins that leave a net are not counted off, to stay safe.
+    added = {}
+    for line in out:
+        match = re.match(r"connect \S+ (\w+) \{net \{(.+)\}\}$", line)
+        if match and match.group(1) not in OUTPUTS:
+            added[match.group(2)] = added.get(match.group(2), 0) + 1
+    verilog = {odb_name(name): name for name in set(drivers) | set(loads)}
+    for name, count in added.items():
+        total = len(loads.get(verilog.get(name, name), [])) + count
+        if total > 8:
+            fail(f"net {name} would have {total} loads, over the fanout limit of 8")
     print("\n".join(out))
     return 0
 
