@@ -25,3 +25,4 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 27-spare-net-names,2026-12-20,c0024a4,make signoff (whole run; eco variant; SIGNOFF FAIL rtl structure crossings equiv power ir gatesim parasitics),0.369,0.000,0.077,0,0,565512,32475
 28-release-1-2,2026-12-20,dac5c69,make signoff (whole run; eco variant; SIGNOFF PASS),0.369,0.000,0.077,0,0,565512,32475
 30-fanout-miss,2026-12-20,54f70c3,make signoff (whole run; meco variant on rebuilt release 1.2; SIGNOFF FAIL electrical),0.369,0.000,0.077,0,0,565512,32475
+31-release-1-3,2026-12-20,0b480c4,make signoff (whole run; meco variant on rebuilt release 1.2; SIGNOFF PASS),0.369,0.000,0.077,0,0,565512,32475

@@ -11,52 +11,49 @@ block is hardened flat on IHP SG13G2 at 140 MHz.
 
 ![Placed cells by unit](doc/images/layout.png)
 
-The picture is the layout of release 1.2 (run 28) with every cell
+The picture is the layout of release 1.3 (run 31) with every cell
 coloured by unit. `make unit-image` drew it (`flow/unit_map.tcl`,
 `flow/render_units.py`). The five SRAM macros (dark grey) stand in a column
 west of the middle with their two channels, lanes 0 to 3 (blue, cyan,
 green, olive) lie to the west and in the channels, the read side (red) to
 the east, and the order table (purple) and the control registers (orange)
 in the north band. The 35 spare clusters are drawn black, grown by 4 um so
-that they show.
+that they show, and the three whose cells release 1.3 uses magenta.
 
 ## Status
 
-The block is **signed off** as release 1.2. Run 28, a `make signoff` of
-commit dac5c69 from a clean checkout and an empty build folder, gave SIGNOFF
-PASS (29 checks passed; `frozen`, `rebuilt`, `levels`, `faults` and `record`
-not applicable), every project check passed, and `signoff run --release` on
-that build gave SIGNOFF PASS with 30 checks. Release 1.3, the metal-only
-change on release 1.2, is **not signed off yet**: its flow is committed and
-its rehearsal on a working build (run 29) passed every check but one slew
-miss, since fixed, and `record`, which needs the clean run's row. Its clean
-`make signoff` has not finished.
+The block is **signed off** as release 1.3, a change of function made in
+the metal and via layers alone on release 1.2. Run 31, a `make signoff`
+of commit 0b480c4 from a clean checkout and an empty build folder, rebuilt
+release 1.2 from its own commit with the GDS digest of its record, applied
+the change and gave SIGNOFF PASS (30 checks passed, `frozen` among them; `rebuilt`, `levels`, `faults` and `record` not applicable), and every project check passed.
+`signoff run --release` on that build also gave SIGNOFF PASS.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
 | 1.0 | 799ad0e | 20 | The first signed-off design |
 | 1.1 | 6d6d492 | 26 | Shared tie cells, scan chains along the clock tree, delay cells by gate level, IR fed at the chip's crossings |
 | 1.2 | dac5c69 | 28 | All layers: the `REVISION` register (0x0102) from tie pairs, and 35 clusters of spare cells |
-| 1.3 | not yet | none | Metal and via layers only, on release 1.2: `BLOCKS_SENT` counts a block once the precoder has taken its last beat, `ERROR` [13] `REPLACED` with `IRQ_ENABLE` [13], `REVISION` 0x0103 |
+| 1.3 | 0b480c4 | 31 | Metal and via layers only, on release 1.2: `BLOCKS_SENT` counts a block once the precoder has taken its last beat, `ERROR` [13] `REPLACED` with `IRQ_ENABLE` [13], `REVISION` 0x0103 |
 
-| Target (slow corner, 1.08 V, 125 C, 5% OCV) | Required | Release 1.2, run 28 (commit dac5c69) |
-|---|---|---|
-| Compute clock, setup | 140 MHz, WNS >= 0 | +0.369 ns at slow (+1.085 typical, +1.492 fast) |
-| Hold, both modes | >= 0 at slow, typical and fast | +0.223 ns slow, +0.150 typical, +0.077 fast |
-| Clock slew, port-register skew | 150 ps, 0.5 ns | 110.1 ps; 0.225 ns |
-| Throughput | >= 445.3 M line-tones/s | 539.8 |
-| Lane latency | <= 9 cycles | 8 at most (at the bank write port) |
-| Block latency | <= 9 cycles | 8 |
-| Idle standard-cell power | <= 15% of full load | 6.8% (2.68 of 39.63 mW, typical corner) |
-| Quarter-load standard-cell power | <= 40% of full load | 36.0% (14.26 mW) |
-| Flops behind clock gates | >= 90% | 97.7% (4,635 of 4,746, spares included) |
-| Outline | 1.5:1, long edges N/S, die at most 1,823,454 um2 | die 1,646.4 x 1,107.54 um |
-| Signal layers | Metal1 to Metal5, TopMetal2 unused | met |
-| Static IR drop | <= 3% per rail (0.5% kept for the block) | 0.047% on VDD, 0.043% on VSS, fed only at the chip's TopMetal2 crossings |
-| Placed cells | about 32,000 (an estimate) | 32,475, 770 of them spare cells |
-| DRC, LVS | clean | 0 DRC violations, LVS clean |
-| Coverage | 90% lines and branches | 100% lines, 100% branches |
-| Mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 18 of 20 in control (90%) |
+| Target (slow corner, 1.08 V, 125 C, 5% OCV) | Required | Release 1.2, run 28 | Release 1.3, run 31 |
+|---|---|---|---|
+| Compute clock, setup | 140 MHz, WNS >= 0 | +0.369 ns at slow (+1.085 typical, +1.492 fast) | +0.369 ns at slow (+1.084 typical, +1.492 fast) |
+| Hold, both modes | >= 0 at slow, typical and fast | +0.223 ns slow, +0.150 typical, +0.077 fast | +0.223 ns slow, +0.150 typical, +0.077 fast |
+| Clock slew, port-register skew | 150 ps, 0.5 ns | 110.1 ps; 0.225 ns | 110.1 ps; 0.222 ns |
+| Throughput | >= 445.3 M line-tones/s | 539.8 | 539.8 |
+| Lane latency | <= 9 cycles | 8 at most (at the bank write port) | 8 at most |
+| Block latency | <= 9 cycles | 8 | 8 |
+| Idle standard-cell power | <= 15% of full load | 6.8% (2.68 of 39.63 mW, typical corner) | 6.8% (2.69 of 39.65 mW) |
+| Quarter-load standard-cell power | <= 40% of full load | 36.0% (14.26 mW) | 36.0% (14.27 mW) |
+| Flops behind clock gates | >= 90% | 97.7% (4,635 of 4,746, spares included) | 97.7% (4,635 of 4,746) |
+| Outline | 1.5:1, long edges N/S, die at most 1,823,454 um2 | die 1,646.4 x 1,107.54 um | unchanged |
+| Signal layers | Metal1 to Metal5, TopMetal2 unused | met | met |
+| Static IR drop | <= 3% per rail (0.5% kept for the block) | 0.047% on VDD, 0.043% on VSS, fed only at the chip's TopMetal2 crossings | 0.047% on VDD, 0.043% on VSS |
+| Placed cells | about 32,000 (an estimate) | 32,475, 770 of them spare cells | 32,475, the same cells |
+| DRC, LVS | clean | 0 DRC violations, LVS clean | 0 DRC violations, LVS clean |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches |
+| Mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 18 of 20 in control (90%) | 29 of 30 (96.7%), 18 of 20 in control (90%) |
 
 `runs/runs.csv` lists every run, and each run that decided something has
 its record in `runs/`. `signoff/pending` lists the open sign-off items, one a
@@ -75,19 +72,35 @@ row with its cause; it is empty.
   sit in the scan chains and count among the gated flops (run 28).
 - The tie nets' bounds are checked on the final database as well
   (`make check-ties`), so the lock-up latches' ties are covered.
+- Release 1.3 changes function on release 1.2's routed database with 12
+  spares in three control-band clusters and four existing cells re-pinned:
+  no cell was added, removed, moved or resized, and the clock tree's cells
+  and sinks are those of release 1.2 (sign-off's `frozen`, run 31).
+  Sign-off's `equiv` proves the patched netlist against the synthesized
+  new RTL and `rtl` against the RTL, and `gatesim` runs the bench on it.
+- The bench tests both changes on the RTL and, through `gatesim`, on the
+  patched netlist: a last beat held with `pc_ready` low, back-to-back
+  blocks, a take at the edge where the compute domain enters reset, a
+  replaced apply, its clear and interrupt, a compute reset and a control
+  reset alone, and the first access after each.
+- `make signoff` rebuilds release 1.2 from commit dac5c69 and its GDS
+  digest equals the one recorded in run 28 (`make check-base-1.2`).
 - The reference model's known answers, hand-off views and their check
-  against flat timing, the integration notes, the chip feed of the IR check
-  and CI, as for release 1.1.
+  against flat timing, the integration notes and the chip feed of the IR
+  check, as for release 1.1. The reference model holds no registers, so
+  neither change touches it.
 
 ### Open
 
-- Release 1.3 is not signed off yet. Its rehearsal (run 29) changed
-  Metal1 to Metal5 and Via1 to Via4, and held TopVia1, TopMetal1, TopVia2,
-  TopMetal2 and every base layer. The aim of changing Metal1 to Metal3 and
-  Via1 to Via2 only cannot be met: the count of a taken block needs the two
-  inputs of the gate that feeds `BLOCKS_SENT`'s clock gate swapped, and both
-  nets had Metal4 and Metal5 wiring in release 1.2, which goes with their
-  old routes.
+- Release 1.3 changes Metal1 to Metal5 and Via1 to Via4; TopVia1,
+  TopMetal1, TopVia2, TopMetal2 and every base layer are those of release
+  1.2. The aim of changing Metal1 to Metal3 and Via1 to Via2 only was not
+  met. The count of a taken block needs the two inputs of the gate that
+  feeds `BLOCKS_SENT`'s clock gate swapped, and both nets had Metal4 and
+  Metal5 wiring in release 1.2, which goes with their old routes. A run
+  that drew the new wires on Metal2 and Metal3 only still changed Metal4
+  and Metal5 by those removals, and its router did not converge. The masks
+  are listed in `runs/31-release-1-3.rst`.
 - The reference model's constellation tables for b = 3 and odd b >= 5 were
   typed in from memory of ITU-T G.993.2, clause 10.3.3, and checked for
   structure (each map one to one, coset bits preserved, peak 191 at b = 15),
@@ -118,14 +131,30 @@ row with its cause; it is empty.
 
 ## Release 1.3
 
-Release 1.3's RTL, model and bench change is `eco/release_1_3.patch`, which
-`make meco-source` applies to a copy of the sources in `build/meco/source`;
-`rtl/`, `tb/` and the flow stay those of release 1.2, so that `make
-signoff` rebuilds release 1.2's database exactly. The patch on the database
-is `eco/meco_connections.tcl`, written from release 1.2's netlist by
+Release 1.3 is commit 0b480c4, as built by run 31. Its RTL and bench
+change is `eco/release_1_3.patch`, which `make meco-source` applies
+to a copy of the sources in `build/meco/source`; `rtl/`, `tb/` and the
+flow stay those of release 1.2, so that `make signoff` rebuilds release
+1.2's database exactly. The patch on the database is
+`eco/meco_connections.tcl`, written from release 1.2's netlist by
 `eco/write_connections.py` and applied by `flow/meco.tcl`; the sign-off
-configuration is `signoff/dmt_encoder_meco.toml`. `runs/29-metal-change-trials.rst`
-gives the trials.
+configuration is `signoff/dmt_encoder_meco.toml`.
+
+| Figure | Release 1.2 (run 28) | Release 1.3 (run 31) |
+|---|---|---|
+| Spares used, of those available | none | 12 of 770: scan flop 2 of 70, clock gate 2 of 35, NAND2 2 of 70, AOI22 2 of 35, inverter 2 of 70, AOI21 1 of 35, NOR2 1 of 70 |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 (sign-off's `frozen`) |
+| Nets rerouted | | 33 |
+| Masks changed | | Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged |
+| Setup WNS, slow / fast | +0.369 / +1.492 ns | +0.369 / +1.492 ns |
+| Hold WNS, slow / fast (`func`), fast (`shift`) | +0.223 / +0.105, +0.077 ns | +0.223 / +0.105, +0.077 ns |
+| Worst path through the patch | | setup +2.496 ns at slow and hold +0.248 ns at fast, both into read data bit 13 |
+| Standard-cell power, idle / quarter / full | 2.677 / 14.259 / 39.629 mW | 2.692 / 14.274 / 39.646 mW |
+| Idle / quarter load, % of full | 6.8 / 36.0 | 6.8 / 36.0 |
+| GDS digest, dates zeroed | `ae8df497...4f21b80` | `cba25aa3...7481cf4` |
+
+`runs/31-release-1-3.rst` gives the patch, the masks layer by layer and
+the paths; `doc/integration.rst` lists the spares that remain.
 
 ## Release 1.2
 
@@ -152,8 +181,8 @@ Releases 1.0 and 1.1 are commits 799ad0e and 6d6d492; check one out and
 run `make signoff` to build it. Their records are `runs/20-signed-off.rst`
 and `runs/26-release-1-1.rst`.
 
-The hand-off views are built by `make views` and never committed. Run 28
-wrote release 1.2's to `build/views/`:
+The hand-off views are built by `make views` and never committed. Run 31
+wrote release 1.3's to `build/views/`:
 
 | View | File |
 |---|---|
