@@ -10,6 +10,8 @@ the spares that ``eco/meco_connections.tcl`` names and routed the changed
 nets (``flow/meco.tcl``), and signed off the result with
 ``signoff/dmt_encoder_meco.toml``. It gave SIGNOFF PASS with ``frozen``
 among the 30 checks passed, and every project check passed.
+``signoff run signoff/dmt_encoder_meco.toml --release`` on the same build
+gave SIGNOFF PASS with 31 checks passed, ``record`` among them.
 
 What the tools said
 -------------------

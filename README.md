@@ -27,7 +27,9 @@ the metal and via layers alone on release 1.2. Run 31, a `make signoff`
 of commit 0b480c4 from a clean checkout and an empty build folder, rebuilt
 release 1.2 from its own commit with the GDS digest of its record, applied
 the change and gave SIGNOFF PASS (30 checks passed, `frozen` among them; `rebuilt`, `levels`, `faults` and `record` not applicable), and every project check passed.
-`signoff run --release` on that build also gave SIGNOFF PASS.
+`signoff run signoff/dmt_encoder_meco.toml --release` on that build gave
+SIGNOFF PASS with 31 checks passed, `record` among them (the run's figures
+against `runs/signoff.csv`).
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
@@ -85,6 +87,9 @@ row with its cause; it is empty.
   reset alone, and the first access after each.
 - `make signoff` rebuilds release 1.2 from commit dac5c69 and its GDS
   digest equals the one recorded in run 28 (`make check-base-1.2`).
+- CI (`.ci/run`) in a fresh clone with an empty HOME: 6 passed, 0 failed,
+  in about 5 minutes (commit f7cdbf8), the release 1.3 change's bench,
+  coverage and mutants on its patched copy among them.
 - The reference model's known answers, hand-off views and their check
   against flat timing, the integration notes and the chip feed of the IR
   check, as for release 1.1. The reference model holds no registers, so
