@@ -355,7 +355,8 @@ the timing, routing and equivalence of a change made in metal alone.
      - The 32 cells and their nets are set ``dont_touch`` before the
        floorplan step, and each pair is placed side by side beside its read
        gate after global placement.
-     - ``scripts/check_floorplan.tcl`` in CI; placed database of run 27
+     - the flow's placement log (16 pairs fixed beside their reading
+       gates) and sign-off ``equiv`` and ``rtl``, runs 28 and 31
    * - R25
      - Tie sharing disconnects every tied pin it regroups, and stops with
        ODB-0370 on a ``dont_touch`` spare.
