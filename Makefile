@@ -1,32 +1,37 @@
-# dmt_encoder build
+# Chertan-DMTE build, for the part that PART names (flow/parts)
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+PART ?= dmt_encoder
 VARIANT ?= base
+include flow/parts/$(PART).mk
 WORK := $(CURDIR)/build/flow
-RESULTS := $(WORK)/results/ihp-sg13g2/dmt_encoder/$(VARIANT)
+RESULTS := $(WORK)/results/ihp-sg13g2/$(PART)/$(VARIANT)
 # The repaired variant eco shares synthesis and placement with base.
-BASE_RESULTS := $(WORK)/results/ihp-sg13g2/dmt_encoder/base
-REPORTS := $(WORK)/reports/ihp-sg13g2/dmt_encoder/$(VARIANT)
-LOGS := $(WORK)/logs/ihp-sg13g2/dmt_encoder/$(VARIANT)
-EARLY ?= $(CURDIR)/build/signoff-early
+BASE_RESULTS := $(WORK)/results/ihp-sg13g2/$(PART)/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/$(PART)/$(VARIANT)
+LOGS := $(WORK)/logs/ihp-sg13g2/$(PART)/$(VARIANT)
+EARLY ?= $(CURDIR)/build/signoff-early/$(PART)
 
-# The source list is design.json's, else every file in rtl/.
-RTL := $(or $(shell python3 -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
+# The source list is the part's design file's.
+RTL := $(shell python3 -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("$(PART_DESIGN)"))["files"]))')
+ifeq ($(strip $(RTL)),)
+$(error $(PART_DESIGN) lists no sources)
+endif
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PART=$(PART) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) BLOCK_RTL="$(RTL)"
 
-VIEWS := $(CURDIR)/build/views
-SIGNOFF_OUT ?= $(CURDIR)/build/signoff/dmt_encoder
+VIEWS := $(CURDIR)/build/views/$(PART)
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/$(PART)
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIG ?= signoff/dmt_encoder.toml
-DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/$(PART).toml
+DESIGN_JSON ?= $(PART_DESIGN)
 PLACED_DB ?= $(BASE_RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place place-report place-image check-floorplan early clean-place clean-flow
+.PHONY: synth floorplan place place-report place-image place-congestion check-floorplan early clean-place clean-flow
 .PHONY: cts grt route final extract clock-report unit-image routed-image views eco signoff signoff-checks
 .PHONY: chip-feed check-chip-feed
 
@@ -43,7 +48,7 @@ floorplan: flow/flow.sdc
 
 place: flow/flow.sdc
 	$(ORFS) place
-	$(MAKE) --no-print-directory place-report place-image check-floorplan
+	$(MAKE) --no-print-directory place-report place-image place-congestion check-floorplan
 
 cts: flow/flow.sdc
 	$(ORFS) cts
@@ -99,17 +104,17 @@ views: $(RESULTS)/6_final.gds
 	done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(LOGS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dmt_encoder.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/dmt_encoder.v
-	cp $(RESULTS)/6_final_slow.spef $(VIEWS)/dmt_encoder_slow.spef
-	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/dmt_encoder_fast.spef
-	cp constraints/func.sdc $(VIEWS)/dmt_encoder_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/dmt_encoder_shift.sdc
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(PART).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(PART).v
+	cp $(RESULTS)/6_final_slow.spef $(VIEWS)/$(PART)_slow.spef
+	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/$(PART)_fast.spef
+	cp constraints/func.sdc $(VIEWS)/$(PART)_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/$(PART)_shift.sdc
 	for corner in slow fast; do \
 	  cd $(CURDIR) && CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) BLOCK_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -threads $(NUM_CORES) -exit flow/write_views.tcl > $(LOGS)/7_views_$$corner.log 2>&1 || { tail -20 $(LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
-	tclsh scripts/check_lef.tcl $(VIEWS)/dmt_encoder.lef $(VIEWS)/dmt_encoder.v
+	tclsh scripts/check_lef.tcl $(VIEWS)/$(PART).lef $(VIEWS)/$(PART).v
 	ls -l $(VIEWS)
 
 # Compare each Liberty view arc by arc with flat timing of the routed block
@@ -130,9 +135,9 @@ $(RESULTS)/6_final.gds:
 
 # Repair the routed database at its extraction, route the changed nets
 # again and write the result as the flow variant eco.
-ECO_RESULTS := $(WORK)/results/ihp-sg13g2/dmt_encoder/eco
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/$(PART)/eco
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PART=$(PART) WORK_HOME=$(WORK) FLOW_VARIANT=eco \
 	NUM_CORES=$(NUM_CORES) BLOCK_RTL="$(RTL)"
 
 eco:
@@ -144,99 +149,83 @@ eco:
 	$(ORFS_ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory VARIANT=eco extract
 
-# Release 1.3 is a metal-only change on release 1.2's routed database. The
-# base is rebuilt from release 1.2's own commit, so that its RTL and scripts
-# stay exactly as signed off, and its GDS digest is held to the one that
-# release 1.2's run recorded.
+# Releases of the 16-line part. Each is rebuilt from its own commit in a
+# tree of its own, so that its RTL and scripts stay exactly as signed off,
+# and its GDS is held to the digest that its sign-off run recorded.
 RELEASE_1_2 := $(shell cat eco/release_1_2.commit 2>/dev/null)
-BASE_TREE := $(CURDIR)/build/release-1.2
-BASE_FINAL := $(BASE_TREE)/build/flow/results/ihp-sg13g2/dmt_encoder/eco
+RELEASE_1_3 := $(shell cat eco/release_1_3.commit 2>/dev/null)
+RELEASE_1_2_TREE := $(CURDIR)/build/release-1.2
+RELEASE_1_3_TREE := $(CURDIR)/build/release-1.3
+RELEASE_1_2_GDS := $(RELEASE_1_2_TREE)/build/flow/results/ihp-sg13g2/dmt_encoder/eco/6_final.gds
+RELEASE_1_3_GDS := $(RELEASE_1_3_TREE)/build/flow/results/ihp-sg13g2/dmt_encoder/meco/6_final.gds
 MECO_SOURCE := $(CURDIR)/build/meco/source
-MECO_RESULTS := $(WORK)/results/ihp-sg13g2/dmt_encoder/meco
-MECO_REPORTS := $(WORK)/reports/ihp-sg13g2/dmt_encoder/meco
-MECO_LOGS := $(WORK)/logs/ihp-sg13g2/dmt_encoder/meco
-MECO_SYNTH := $(WORK)/results/ihp-sg13g2/dmt_encoder/meco_synth
 
-.PHONY: base-1.2 check-base-1.2 check-meco-connections meco-source meco-synth meco patch-paths
+# The routers repeat exactly only at the thread count that the releases
+# were built with.
+RELEASE_CORES := 8
 
-# Build release 1.2 to its repaired GDS from its commit, in a tree of its own.
-base-1.2:
-	test -n "$(RELEASE_1_2)" || { echo "base-1.2: eco/release_1_2.commit is missing"; exit 1; }
-	rm -rf $(BASE_TREE)
-	mkdir -p $(BASE_TREE)
-	git archive $(RELEASE_1_2) | tar -x -C $(BASE_TREE)
-	$(MAKE) --no-print-directory -C $(BASE_TREE) place NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory -C $(BASE_TREE) final NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory -C $(BASE_TREE) eco NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory check-base-1.2
+.PHONY: release-1.2 release-1.3 check-release-1.2 check-release-1.3 meco-source check-release-source
 
-# The rebuilt base must be release 1.2's layout, byte for byte but for the
-# stream's dates.
-check-base-1.2:
-	scripts/gds_digest.py $(BASE_FINAL)/6_final.gds | tee $(CURDIR)/build/release-1.2.gds.sha256
-	@test "$$(cut -d' ' -f1 build/release-1.2.gds.sha256)" = "$$(cut -d' ' -f1 eco/release_1_2.gds.sha256)" \
-	  && echo "check-base-1.2: GDS digest equals release 1.2's" \
-	  || { echo "check-base-1.2: FAIL GDS digest differs from eco/release_1_2.gds.sha256"; exit 1; }
+# Build release 1.2 to its repaired GDS.
+release-1.2:
+	test -n "$(RELEASE_1_2)" || { echo "release-1.2: eco/release_1_2.commit is missing"; exit 1; }
+	rm -rf $(RELEASE_1_2_TREE)
+	mkdir -p $(RELEASE_1_2_TREE)
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) place NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) final NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) eco NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory check-release-1.2
 
-# The committed patch must name the cells and nets of the rebuilt base.
-check-meco-connections:
-	python3 eco/write_connections.py $(BASE_FINAL)/6_final.v $(BASE_FINAL)/6_final.def > $(CURDIR)/build/meco_connections.tcl
-	@cmp eco/meco_connections.tcl build/meco_connections.tcl \
-	  && echo "check-meco-connections: eco/meco_connections.tcl matches release 1.2's netlist" \
-	  || { echo "check-meco-connections: FAIL eco/meco_connections.tcl differs, see build/meco_connections.tcl"; exit 1; }
+# Build release 1.3: release 1.2 rebuilt inside its tree, then the
+# metal-only change, as that commit's own make targets do it.
+release-1.3:
+	test -n "$(RELEASE_1_3)" || { echo "release-1.3: eco/release_1_3.commit is missing"; exit 1; }
+	rm -rf $(RELEASE_1_3_TREE)
+	mkdir -p $(RELEASE_1_3_TREE)
+	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_3_TREE) base-1.2 NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_3_TREE) check-meco-connections NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_3_TREE) meco-synth NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_3_TREE) meco NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory check-release-1.3
 
-# Apply the change to a copy of the RTL, model, bench and design description.
+# A rebuilt release must be its signed-off layout, byte for byte but for
+# the stream's dates.
+check-release-1.2 check-release-1.3: check-release-%:
+	scripts/gds_digest.py $(RELEASE_$(subst .,_,$*)_GDS) | tee $(CURDIR)/build/release-$*.gds.sha256
+	@test "$$(cut -d' ' -f1 build/release-$*.gds.sha256)" = "$$(cut -d' ' -f1 eco/release_$(subst .,_,$*).gds.sha256)" \
+	  && echo "check-release-$*: GDS digest equals release $*'s" \
+	  || { echo "check-release-$*: FAIL GDS digest differs from eco/release_$(subst .,_,$*).gds.sha256"; exit 1; }
+
+# Release 1.3's RTL: release 1.2's sources with the change applied.
 meco-source:
+	test -n "$(RELEASE_1_2)" || { echo "meco-source: eco/release_1_2.commit is missing"; exit 1; }
 	rm -rf $(MECO_SOURCE)
 	mkdir -p $(MECO_SOURCE)
-	cp -r rtl model tb tests design.json $(MECO_SOURCE)
+	git archive $(RELEASE_1_2) rtl model tb tests design.json | tar -x -C $(MECO_SOURCE)
 	patch -d $(MECO_SOURCE) -p1 --no-backup-if-mismatch < eco/release_1_3.patch
 	python3 scripts/relocate_design.py $(MECO_SOURCE)/design.json build/meco/source > build/meco/design.json
 
-# Synthesize the changed RTL, for sign-off's equivalence proof of the patch.
-MECO_RTL = $(shell python3 -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("build/meco/design.json"))["files"]))')
+# The 16-line part's sources here must be release 1.3's function: prove
+# them sequentially equivalent to release 1.3's RTL.
+check-release-source: meco-source
+	TOP=dmt_encoder GOLD_DESIGN=build/meco/design.json GATE_DESIGN=design.json \
+	  yosys -c scripts/release_equiv.tcl > build/release_equiv.log 2>&1 || { tail -30 build/release_equiv.log; exit 1; }
+	grep -A1 "^release_equiv: PASS\|Equivalence successfully proven" build/release_equiv.log
 
-meco-synth: meco-source
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=meco_synth \
-	  NUM_CORES=$(NUM_CORES) BLOCK_RTL="$(MECO_RTL)" synth
-
-# Connect the spares as eco/meco_connections.tcl lists, route the changed
-# nets and write the result as the flow variant meco.
-ORFS_MECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=meco \
-	NUM_CORES=$(NUM_CORES) BLOCK_RTL="$(RTL)"
-
-meco:
-	mkdir -p $(MECO_RESULTS) $(MECO_REPORTS) $(MECO_LOGS)
-	cp $(BASE_FINAL)/6_1_fill.sdc $(MECO_RESULTS)/6_1_fill.sdc
-	$(ORFS_MECO) run RUN_SCRIPT=$(CURDIR)/flow/meco.tcl RUN_LOG_NAME_STEM=5_5_meco \
-	  MECO_INPUT=$(BASE_FINAL)/6_final.odb MECO_PATCH=$(CURDIR)/eco/meco_connections.tcl
-	test -f $(MECO_RESULTS)/6_1_fill.odb
-	$(ORFS_MECO) do-6_report do-gds
-	$(MAKE) --no-print-directory VARIANT=meco extract
-
-# Worst setup and hold paths through the patch, at slow and fast.
-patch-paths:
-	cd $(CURDIR) && for corner in slow fast; do \
-	  CORNER=$$corner DATABASE=$(MECO_RESULTS)/6_final.odb SPEF_STEM=$(MECO_RESULTS)/6_final SDC=constraints/func.sdc \
-	    PATCH=eco/meco_connections.tcl FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -exit scripts/patch_paths.tcl > $(MECO_REPORTS)/patch_paths_$$corner.rpt 2>&1 || exit 1; \
-	  grep "^patch_paths" $(MECO_REPORTS)/patch_paths_$$corner.rpt; \
-	done
-
-# Rebuild release 1.2 from its commit, make the metal-only change of
-# release 1.3 on it, write the views, then run sign-off and the project's
-# own checks on the changed layout.
+# Sign off the 12-line part from an empty build folder: the flow to the
+# repaired routed database, the views, sign-off and the project's own
+# checks, then the proof that the 16-line sources are release 1.3's.
 signoff:
-	rm -rf $(WORK) $(VIEWS) $(CURDIR)/build/meco $(BASE_TREE)
-	$(MAKE) --no-print-directory base-1.2
-	$(MAKE) --no-print-directory check-meco-connections
-	$(MAKE) --no-print-directory meco-synth
-	$(MAKE) --no-print-directory meco
-	$(MAKE) --no-print-directory VARIANT=meco SIGNOFF_CONFIG=signoff/dmt_encoder_meco.toml \
-	  SIGNOFF_OUT=$(CURDIR)/build/signoff/dmt_encoder-meco DESIGN_JSON=build/meco/design.json \
-	  PLACED_DB=$(BASE_TREE)/build/flow/results/ihp-sg13g2/dmt_encoder/base/3_place.odb SPARE_PATCH=$(CURDIR)/eco/meco_connections.tcl signoff-checks
+	rm -rf $(WORK) $(CURDIR)/build/views $(CURDIR)/build/meco
+	$(MAKE) --no-print-directory PART=dmt_encoder_l12 place
+	$(MAKE) --no-print-directory PART=dmt_encoder_l12 final
+	$(MAKE) --no-print-directory PART=dmt_encoder_l12 eco
+	status=0; \
+	$(MAKE) --no-print-directory PART=dmt_encoder_l12 VARIANT=eco signoff-checks || status=1; \
+	$(MAKE) --no-print-directory check-release-source || status=1; \
+	exit $$status
 
 # Every step runs, and any failure fails the target at the end. The run's
 # main figures are written to runs/signoff.csv, to be committed with the
@@ -270,7 +259,7 @@ check-ties:
 # Write the IR check's feed points, where the chip's TopMetal2 grid crosses
 # the TopMetal1 straps of the final database.
 chip-feed:
-	cd $(CURDIR) && DATABASE=$(RESULTS)/6_final.odb OUT=signoff/dmt_encoder.feed.toml \
+	cd $(CURDIR) && DATABASE=$(RESULTS)/6_final.odb OUT=signoff/$(PART).feed.toml \
 	  openroad -no_init -exit scripts/chip_feed.tcl
 
 # Hold the committed feed points to the straps of the final database.
@@ -278,13 +267,21 @@ check-chip-feed:
 	mkdir -p $(REPORTS)
 	cd $(CURDIR) && DATABASE=$(RESULTS)/6_final.odb OUT=$(REPORTS)/chip_feed.toml \
 	  openroad -no_init -exit scripts/chip_feed.tcl
-	@cmp signoff/dmt_encoder.feed.toml $(REPORTS)/chip_feed.toml \
-	  && echo "check-chip-feed: signoff/dmt_encoder.feed.toml matches the straps" \
-	  || { echo "check-chip-feed: FAIL signoff/dmt_encoder.feed.toml differs, run make chip-feed"; exit 1; }
+	@cmp signoff/$(PART).feed.toml $(REPORTS)/chip_feed.toml \
+	  && echo "check-chip-feed: signoff/$(PART).feed.toml matches the straps" \
+	  || { echo "check-chip-feed: FAIL signoff/$(PART).feed.toml differs, run make chip-feed PART=$(PART)"; exit 1; }
 
 place-report:
 	cd $(CURDIR) && RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) BLOCK_FLOW=$(CURDIR)/flow BLOCK_ROOT=$(CURDIR) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/report_place.tcl 2>&1 | tee $(LOGS)/3_6_place_report.log
+
+# Global routing usage of the placed database, as a picture
+place-congestion:
+	mkdir -p $(REPORTS)
+	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) BLOCK_FLOW=$(CURDIR)/flow NUM_CORES=$(NUM_CORES) \
+	  openroad -gui -no_init flow/congestion.tcl > $(LOGS)/3_8_place_congestion.log 2>&1 || { tail -20 $(LOGS)/3_8_place_congestion.log; exit 1; }
+	grep -A8 "Final congestion report" $(LOGS)/3_8_place_congestion.log
+	python3 flow/congestion_map.py $(REPORTS)/place_congestion.csv $(RESULTS)/congestion.png
 
 place-image:
 	cd $(CURDIR) && RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/save_image.tcl > $(LOGS)/3_7_place_image.log 2>&1
@@ -295,7 +292,7 @@ check-floorplan:
 
 # Constraints and taps on the placed database, as CI runs them.
 early:
-	signoff run signoff/dmt_encoder.toml --early $(RESULTS)/3_place.odb --out $(EARLY)
+	signoff run signoff/$(PART).toml --early $(RESULTS)/3_place.odb --out $(EARLY)
 
 clean-place:
 	$(ORFS) clean_place

@@ -18,7 +18,9 @@
     "rtl/control_regs.sv",
     "rtl/dmt_encoder.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -58,14 +60,14 @@
       "+test=quarter",
       "+test=idle",
       "+test=ready_gaps+payload_gaps",
-      "+test=order_rewrite",
+      "+test=order_rewrite+sent_take",
       "+test=first_join+lane_off_skew+line_join+config+lane_rejoin",
       "+test=desc_errors+revision",
       "+test=compute_reset+reset_skew",
       "+test=fabric_reset+reset_edges",
       "+test=single_line+odd_tones+symbol_wrap",
       "+test=error_phases",
-      "+test=flag_clear+late_apply"
+      "+test=flag_clear+late_apply+replaced"
     ]
   },
   "spec": "doc/spec.rst",

@@ -465,3 +465,82 @@ Port               Dir    Width  Description
 =================  =====  =====  ================================================
 
 In functional use ``scan_en`` and ``test_mode`` are held low.
+
+The 12-line part
+----------------
+
+``dmt_encoder_l12`` is the 12-line part. It is the same design with
+``LANES`` = 3, so it has the ports above with ``L`` = 3 and serves lines 0 to
+11 with lanes 0 to 2. Everything in this document holds for it except what
+this section states.
+
+Precoder bus at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tone of a sent block goes out as three beats. Beat ``b`` (0 to 2)
+carries the precoder input positions ``4b`` to ``4b+3`` of the tone's line
+order, and ``pc_last`` is set on beat 2. While ``pc_ready`` is held high, the
+block sends one tone every four cycles, as three beats in consecutive cycles
+followed by one cycle with ``pc_valid`` low. After the precoder has held
+``pc_ready`` low, the beats of a tone that waits can follow the previous
+tone's last beat without that idle cycle. The handshake rules and the lane
+and block latency limits are those given above.
+
+======================  =======  ===============================================
+Figure                  Limit    Definition
+======================  =======  ===============================================
+Throughput              333.984  Million line-tones per second on the precoder
+                                 bus (420 at most, one tone of 12 lines every
+                                 four cycles)
+======================  =======  ===============================================
+
+Line order at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fields 0 to 11 of each order word give the line at precoder input positions
+0 to 11, and fields 12 to 15 (bits [63:48]) are ignored. A field at positions
+0 to 11 that names a line 12 to 15 is sent as a zero sample with the field's
+value on ``pc_line``, exactly as a line that is not active is. The table is
+not reset, so a word that was never written can hold such fields, and the
+beats of its blocks are still defined. The window reads and writes whole
+words, fields 12 to 15 included, as on the 16-line part.
+
+Registers at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map is the 16-line part's. ``ID`` reads 0x444D_3132, so you can
+tell the parts apart by ``ID`` alone. Bits that belong to lane 3 or to lines
+12 to 15 are not stored. They read 0 and writes to them are ignored, as
+``LANE_MODE`` already treats its bits above ``L-1``.
+
+==================  ====================================================
+Register            Bits that read 0 on the 12-line part
+==================  ====================================================
+``LANE_MODE``       [3]
+``SHOWTIME``        [15:12]
+``ACTIVE``          [7], [31:28]
+``ERROR``           [3], [7], [11] (never set)
+``IRQ_ENABLE``      [3], [7], [11]
+==================  ====================================================
+
+``REVISION`` counts the releases of each part on its own. Read ``ID`` and
+``REVISION`` together to find the function of a device.
+
+=========================  ============  =======  =============================
+Part (``ID``)              ``REVISION``  Release  Function
+=========================  ============  =======  =============================
+16-line (0x444D_5445)      0x0000_0000   1.0,     No ``REVISION`` register, so
+                                         1.1      offset 0x038 reads 0.
+                                                  ``BLOCKS_SENT`` counts a block
+                                                  in the cycle after its last
+                                                  beat is first put on the bus.
+                                                  No ``REPLACED``
+16-line (0x444D_5445)      0x0000_0102   1.2      As releases 1.0 and 1.1
+16-line (0x444D_5445)      0x0000_0103   1.3      ``BLOCKS_SENT`` counts a block
+                                                  once the precoder has taken
+                                                  its last beat. ``ERROR`` [13]
+                                                  is ``REPLACED``, enabled by
+                                                  ``IRQ_ENABLE`` [13]
+12-line (0x444D_3132)      0x0000_0100   1.0      As release 1.3 of the 16-line
+                                                  part
+=========================  ============  =======  =============================

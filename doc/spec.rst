@@ -470,3 +470,58 @@ inverter and clock gate on a clock path). A cell that synthesis or repair
 named is counted with the registers that it feeds. Each macro's power is
 given beside them as an estimate from the kit's Liberty model at the typical
 corner, and it is not part of the targets.
+
+The 12-line part
+----------------
+
+The 12-line part ``dmt_encoder_l12`` is built from the same sources with
+``LANES`` = 3. It has three lanes, three banks and the order table, and
+serves lines 0 to 11. Every unit keeps the design described above, and this
+section gives only what changes.
+
+For 12 lines the precoder needs
+
+.. math::
+
+   3479 \times 8000 \times 12 = 333.984 \times 10^6 \text{ line-tones/s}.
+
+Each lane still takes one descriptor a cycle. The three banks' read ports
+give three samples a cycle, which at 140 MHz is 420 million line-tones per
+second, 26% above the need.
+
+Read side at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read schedule is unchanged. For each tone, every bank reads its four
+lines in four consecutive cycles, so the three banks give the 12 samples of
+a tone in four cycles. The tone register has 12 positions in each half, and
+positions 12 to 15 of the order word are not stored. A tone leaves as three
+beats (positions 0 to 3, 4 to 7 and 8 to 11), and ``pc_last`` is set on the
+third.
+
+The beats of a tone take three of the four cycles that the next tone's
+assembly takes, so while ``pc_ready`` is high the bus is idle one cycle in
+four. The tone register holds each tone across that idle cycle, and the last
+beat of a tone is loaded two cycles before the tone after next writes its
+first sample into the same half. The stall register therefore acts only
+while ``pc_ready`` is low.
+
+A position whose field names a line 12 to 15 takes its sample from no bank.
+Its slot is never written and its line is never active, so the output
+register loads a zero sample for it, as for a line out of showtime (fault
+D1). No read is issued to a bank that the part lacks.
+
+The latencies are those of the 16-line part. The block latency is built up
+as in `Latency`_, 8 cycles, and the lane latency is 7, against the limit of
+9 for each.
+
+Power at three lanes
+~~~~~~~~~~~~~~~~~~~~
+
+Quarter load on the 12-line part is lines 0, 4 and 8, one line in each lane,
+each lane offered one descriptor every four cycles. Full load is all 12
+lines and idle has no line in showtime. The targets are those of the 16-line
+part, at most 15% of full load at idle and 40% at quarter load. The margin
+at quarter load is smaller, because the control registers, the order table's
+port and the trunk of the clock tree do not shrink with the lanes, so the
+read side stays gated per line as described in `Power`_.

@@ -182,3 +182,49 @@ proc require_distinct_names {stage} {
   }
   puts "$stage: every net name differs from every cell name"
 }
+
+# Fail unless every logic cell has a spare cell within the reach (um,
+# Manhattan).
+proc require_spare_reach {stage reach} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set spares {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $point
+    } else {
+      lappend cells $point
+    }
+  }
+  if {![llength $spares]} {
+    error "$stage: no spare cells found"
+  }
+  set farthest 0
+  set farthest_name ""
+  foreach cell $cells {
+    lassign $cell x y name
+    set nearest Inf
+    foreach spare $spares {
+      set nearest [expr {min($nearest, abs($x - [lindex $spare 0]) + abs($y - [lindex $spare 1]))}]
+      if {$nearest <= $farthest} {
+        break
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name $name
+    }
+  }
+  set farthest [expr {$farthest / double($unit)}]
+  if {$farthest > $reach} {
+    error [format "%s: %s lies %.0f um from the nearest spare cell, over the reach of %s um" $stage $farthest_name $farthest $reach]
+  }
+  puts [format "%s: every logic cell within %.0f um of a spare cell (%s), reach %s um" $stage $farthest $farthest_name $reach]
+}

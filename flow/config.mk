@@ -1,15 +1,20 @@
-# Flow settings for dmt_encoder
+# Flow settings for both parts
 
 export BLOCK_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 export BLOCK_ROOT := $(patsubst %/,%,$(dir $(BLOCK_FLOW)))
 
-export DESIGN_NAME = dmt_encoder
+# The part's outline, column and spare plan
+export PART ?= dmt_encoder
+include $(BLOCK_FLOW)/parts/$(PART).mk
+
+export DESIGN_NAME = $(PART)
 export PLATFORM = ihp-sg13g2
 export NUM_CORES ?= 8
 
 # sources and constraints
 BLOCK_RTL ?= $(sort $(wildcard $(BLOCK_ROOT)/rtl/*.sv))
 export VERILOG_FILES = $(BLOCK_RTL)
+export VERILOG_INCLUDE_DIRS = $(BLOCK_ROOT)/rtl
 export SDC_FILE = $(BLOCK_FLOW)/flow.sdc
 export BLOCK_SDC = $(BLOCK_FLOW)/flow.sdc
 
@@ -33,13 +38,6 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export REMOVE_ABC_BUFFERS = 1
-
-# Core set at RTL freeze from 54% utilization by placed cells and macros:
-# 502,906 um2 of cells (run 03) and 435,556 um2 of macros need 1,737,900 um2,
-# a 1.5:1 rectangle of 1,615.7 x 1,077.3 um (285 rows of 3.78 um), with its
-# corner on the Metal2 and Metal3 track grids. The margin holds the pins.
-export CORE_AREA = 15.36 15.12 1631.04 1092.42
-export DIE_AREA = 0 0 1646.40 1107.54
 
 # parasitics for repair
 export LAYER_PARASITICS_FILE = $(BLOCK_FLOW)/parasitics.tcl
@@ -77,6 +75,11 @@ export PRE_RESIZE_TCL = $(BLOCK_FLOW)/ties.tcl
 export TIE_MAX_FANOUT = 8
 export TIE_MAX_DISTANCE = 100
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/check_placement.tcl
+
+# Spare clusters stand within half the wire that a spare NAND2 drives in an
+# eighth of the period at the slow corner (the derivation is in
+# flow/spares.tcl), so that a patch runs out to a cluster and back.
+export SPARE_REACH = 233
 
 # Clock tree. The gates' own trees are built ahead of the tree builder,
 # which then makes one tree from each clock pin. It uses sg13g2_buf_4 only,

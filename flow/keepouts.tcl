@@ -13,16 +13,14 @@ cut_rows -halo_width_x 10 -halo_width_y 5
 set plan [plan_column]
 set column_x [dict get $plan column_x]
 set mouth 25.0
-set half_channel [expr {$::column_settings(channel) / 2.0}]
 foreach entry [dict get $plan macros] {
   lassign $entry inst orient x y
   if {[string match *_2P_* [[$inst getMaster] getName]]} {
     set bank_width [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   }
 }
-foreach centre [dict get $plan channels] {
-  set y0 [expr {$centre - $half_channel}]
-  set y1 [expr {$centre + $half_channel}]
+foreach centre [dict get $plan channels] span [dict get $plan channel_spans] {
+  lassign $span y0 y1
   create_blockage -region [list [expr {$column_x - 10.0}] $y0 [expr {$column_x + $mouth}] $y1] -soft
   set east [expr {$column_x + $bank_width}]
   create_blockage -region [list [expr {$east - $mouth}] $y0 [expr {$east + 10.0}] $y1] -soft

@@ -62,7 +62,8 @@ proc place_column {names x y0 step} {
 
 # Framer streams on the west edge at the height of their lane: the even lane
 # of each pair above its channel's centre, the odd lane below, low bits
-# nearest the centre.
+# nearest the centre. A lane whose bank has no pair stands below its own
+# channel's centre, beside its bank.
 set lanes [llength [ports_in_order {fr_desc_tvalid*}]]
 set lane_pitch 2.1
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -79,7 +80,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
       }
     }
   }
-  set step [expr {$lane % 2 == 0 ? $lane_pitch : -$lane_pitch}]
+  set step [expr {$lane % 2 == 0 && $lane + 1 < $lanes ? $lane_pitch : -$lane_pitch}]
   place_column $names $die_x0 [expr {$centre + $step}] $step
   puts "Lane $lane: [llength $names] pins on the west edge from y [format %.1f [expr {$centre + $step}]]"
 }

@@ -1,14 +1,16 @@
 # Macro column plan
 
-# The column stands at 0.3 of the core width. From the north edge down: a
-# band for the control registers, the order table with its pins up, then two
-# pairs of banks whose pin edges face each other across a shared channel.
+# The column stands at a fraction of the core width. From the north edge
+# down: a band for the control registers, the order table with its pins up,
+# then pairs of banks whose pin edges face each other across a shared
+# channel. With an odd number of banks the last one stands at the bottom
+# with its pins up, facing a lower channel of its own under the pair above.
 # Pairs, and the order table and the first bank, stand back to back with a
-# gap that holds both keep-outs. Heights are snapped down to whole rows.
-set ::column_settings(column_fraction) 0.3
-set ::column_settings(north_band) 150.0
-set ::column_settings(channel) 110.0
-set ::column_settings(back_gap) 40.0
+# gap that holds both keep-outs. Heights are snapped down to whole rows. The
+# part's settings come from flow/parts.
+foreach {key variable} {column_fraction COLUMN_FRACTION north_band NORTH_BAND channel CHANNEL lower_channel LOWER_CHANNEL back_gap BACK_GAP} {
+  set ::column_settings($key) $::env($variable)
+}
 set ::column_settings(least_rows_below) 30.0
 
 # Return every instance of a block master whose name matches the pattern,
@@ -29,7 +31,8 @@ proc plan_macros {pattern} {
 }
 
 # Return a dict of the column: core box, x of the column, and for each macro
-# its instance, orientation and lower edge, plus the centre of each channel.
+# its instance, orientation and lower edge, plus the centre and the lower
+# and upper edge of each channel.
 proc plan_column {} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -54,6 +57,7 @@ proc plan_column {} {
   dict set plan column_x $column_x
   dict set plan macros {}
   dict set plan channels {}
+  dict set plan channel_spans {}
 
   # order table, pins up towards the north band
   set order_inst [lindex $order 0]
@@ -69,13 +73,21 @@ proc plan_column {} {
   foreach bank $banks {
     set height [expr {[[$bank getMaster] getHeight] / double($unit)}]
     set bottom [expr {$core_y0 + floor(($top - $height - $core_y0) / $row_height) * $row_height}]
-    if {$index % 2 == 0} {
+    if {$index % 2 == 0 && $index == [llength $banks] - 1 && $index > 0} {
+      set pair_bottom [expr {$top + $::column_settings(back_gap)}]
+      set top [expr {$pair_bottom - $::column_settings(lower_channel)}]
+      set bottom [expr {$core_y0 + floor(($top - $height - $core_y0) / $row_height) * $row_height}]
+      dict lappend plan macros [list $bank MX $column_x $bottom]
+      dict lappend plan channels [expr {($pair_bottom + $bottom + $height) / 2.0}]
+      dict lappend plan channel_spans [list [expr {$bottom + $height}] $pair_bottom]
+    } elseif {$index % 2 == 0} {
       dict lappend plan macros [list $bank R0 $column_x $bottom]
       set top [expr {$bottom - $::column_settings(channel)}]
       set channel_top $bottom
     } else {
       dict lappend plan macros [list $bank MX $column_x $bottom]
       dict lappend plan channels [expr {($channel_top + $bottom + $height) / 2.0}]
+      dict lappend plan channel_spans [list [expr {$bottom + $height}] $channel_top]
       set top [expr {$bottom - $::column_settings(back_gap)}]
     }
     incr index
@@ -100,6 +112,11 @@ proc plan_column {} {
       lappend channels [expr {$channel - $spare}]
     }
     dict set plan channels $channels
+    set spans {}
+    foreach span [dict get $plan channel_spans] {
+      lappend spans [list [expr {[lindex $span 0] - $spare}] [expr {[lindex $span 1] - $spare}]]
+    }
+    dict set plan channel_spans $spans
     dict set plan order_top [expr {[dict get $plan order_top] - $spare}]
     set bottom $core_y0
   }

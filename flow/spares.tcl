@@ -23,6 +23,9 @@ set a [expr {0.38 * $wire_r * $wire_c}]
 set b [expr {$drive * $wire_c}]
 set reach [expr {(-$b + sqrt($b * $b + 4.0 * $a * ($budget - $intrinsic))) / (2.0 * $a)}]
 set bound [expr {$reach / 2.0}]
+if {abs($bound - $::env(SPARE_REACH)) > 1.0} {
+  error [format "spares: the reach gives a bound of %.1f um, but SPARE_REACH in flow/config.mk is %s" $bound $::env(SPARE_REACH)]
+}
 puts [format "Spares: a spare NAND2 reaches %.0f um of wire in %.3f ns at slow, so every logic cell needs a cluster within %.0f um" $reach $budget $bound]
 
 # Cluster contents. The first row holds the combinational spares, the
@@ -48,15 +51,17 @@ foreach {kind master_name} [concat $low_row $high_row] {
   set cluster_area [expr {$cluster_area + [$master getWidth] * [$master getHeight] / double($unit * $unit)}]
 }
 
-# Spend about 2% of the standard-cell area. Release 1.1 placed 554,747 um2.
-set target [expr {int(ceil(0.02 * 554747.0 / $cluster_area))}]
+# Spend about 2% of the placed standard-cell area that the part expects.
+set target [expr {int(ceil(0.02 * $::env(SPARE_AREA_BASIS) / $cluster_area))}]
 
 # Find the regions from the macro column: the lanes west of it, the east
 # read side, the control band north of it and the channels between the
-# bank pairs, where no hard blockage stands. Each region stops at the
-# macros' keep-outs, and the channels also at the soft blockages over their
-# mouths. The east side starts at the banks, which are narrower than the
-# order table, and place_run keeps clusters off the table's corner.
+# banks, where no hard blockage stands. The regions together hold every
+# placeable site, the channel mouths under their soft blockages too, since
+# legalization and repair may still put logic there. Each region stops at
+# the macros' keep-outs. The east side starts at the banks, which are
+# narrower than the order table, and place_run keeps clusters off the
+# table's corner.
 set core [$block getCoreArea]
 lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x0 core_y0 core_x1 core_y1
 set macros {}
@@ -82,29 +87,21 @@ set channels {}
 for {set index 1} {$index < [llength $macros]} {incr index} {
   set y0 [lindex $macros [expr {$index - 1}] 3]
   set y1 [lindex $macros $index 1]
-  set x0 [expr {max([lindex $macros [expr {$index - 1}] 0], [lindex $macros $index 0])}]
-  set x1 [expr {min([lindex $macros [expr {$index - 1}] 2], [lindex $macros $index 2])}]
+  set x0 [expr {$column_x0 - $end_keepout}]
+  set x1 [expr {$column_x1 + $end_keepout}]
   set hard 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
-      if {[$blockage isSoft]} {
-        if {[$box xMin] <= $x0 + $end_keepout} {
-          set x0 [expr {max($x0, [$box xMax])}]
-        } else {
-          set x1 [expr {min($x1, [$box xMin])}]
-        }
-      } else {
-        set hard 1
-      }
+    if {![$blockage isSoft] && [$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+      set hard 1
     }
   }
   if {!$hard && $y1 > $y0} {
     lappend channels [list $x0 [expr {$y0 + $edge_keepout}] $x1 [expr {$y1 - $edge_keepout}]]
   }
 }
-if {[llength $channels] != 2} {
-  error "spares: found [llength $channels] channels between the banks, expected 2"
+if {[llength $channels] != [llength $macros] / 2} {
+  error "spares: found [llength $channels] channels between the banks, expected [expr {[llength $macros] / 2}]"
 }
 set index 0
 foreach channel [lsort -integer -decreasing -index 1 $channels] {
@@ -364,15 +361,23 @@ dict for {region box} $regions {
     }
   }
 }
-puts [format "Spares: %d cells in %d clusters, %.0f um2 (%.2f%% of 554,747 um2)" \
-  [llength $spares] [dict size $centres] [expr {[dict size $centres] * $cluster_area}] [expr {100.0 * [dict size $centres] * $cluster_area / 554747.0}]]
+puts [format "Spares: %d cells in %d clusters, %.0f um2 (%.2f%% of the part's %.0f um2)" \
+  [llength $spares] [dict size $centres] [expr {[dict size $centres] * $cluster_area}] [expr {100.0 * [dict size $centres] * $cluster_area / $::env(SPARE_AREA_BASIS)}] $::env(SPARE_AREA_BASIS)]
 dict for {region grid} $grids {
   lassign $grid columns rows
   set clock [expr {$region eq "north" ? "fabric_clk" : "clk"}]
   puts "Spares: $region [expr {$columns * $rows}] clusters ($columns x $rows), [expr {2 * $columns * $rows}] flops on $clock"
 }
 
-# Check that every logic cell has a cluster within the bound.
+# Check that every logic cell has a cluster within the bound. A buffer
+# that timing-driven placement left over a macro is not legal yet and is
+# judged after detailed placement (check_placement.tcl).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
 set farthest 0
 set farthest_name ""
 foreach inst [$block getInsts] {
@@ -381,6 +386,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set over 0
+  foreach macro $macro_boxes {
+    if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+      set over 1
+    }
+  }
+  if {$over} {
+    continue
+  }
   set nearest Inf
   dict for {cluster centre} $centres {
     lassign $centre x y
@@ -388,7 +402,7 @@ foreach inst [$block getInsts] {
   }
   if {$nearest > $farthest} {
     set farthest $nearest
-    set farthest_name [$inst getName]
+    set farthest_name [format "%s at %.1f, %.1f" [$inst getName] [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]]
   }
 }
 puts [format "Spares: farthest logic cell %.0f um from its nearest cluster (%s)" [expr {$farthest / double($unit)}] $farthest_name]

@@ -1,7 +1,9 @@
 // Control and status registers
 
 module control_regs #(
-  parameter int LANES = 4
+  parameter int          LANES          = 4,
+  parameter logic [31:0] IDENTIFICATION = 32'h0000_0000,
+  parameter logic [15:0] RELEASE        = 16'h0000
 ) (
   // compute clock
   input  logic               clk,
@@ -63,8 +65,6 @@ module control_regs #(
   input  logic [63:0]        order_word
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h444D_5445;
-
   // word offsets
   localparam logic [9:0] OFFSET_ID             = 10'h000;
   localparam logic [9:0] OFFSET_ENABLE         = 10'h001;
@@ -78,8 +78,10 @@ module control_regs #(
   localparam logic [9:0] OFFSET_BLOCKS_DROPPED = 10'h00D;
   localparam logic [9:0] OFFSET_REVISION       = 10'h00E;
 
-  // major and minor
-  localparam logic [15:0] RELEASE = 16'h0102;
+  // Bits of lanes and lines that the part lacks are not stored and read 0
+  localparam int          LINES         = 4 * LANES;
+  localparam logic [3:0]  LANES_PRESENT = 4'((1 << LANES) - 1);
+  localparam logic [13:0] FLAGS_PRESENT = {2'b11, LANES_PRESENT, LANES_PRESENT, LANES_PRESENT};
 
   logic              aw_full;
   logic              aw_take;
@@ -131,8 +133,9 @@ module control_regs #(
   logic              irq_enable_clk;
   logic              enable_stage;
   logic [LANES-1:0]  lane_mode_stage;
-  logic [15:0]       showtime_stage;
-  logic [12:0]       irq_enable;
+  logic [LINES-1:0]  showtime_stage;
+  logic [13:0]       irq_enable;
+  logic              replaced;
 
   logic [12:0]       clear_mask;
   logic              clear_toggle;
@@ -364,7 +367,7 @@ module control_regs #(
     if (!fabric_rst_n) begin
       showtime_stage <= '0;
     end else begin
-      showtime_stage <= w_data[15:0];
+      showtime_stage <= w_data[LINES-1:0];
     end
   end
 
@@ -379,7 +382,7 @@ module control_regs #(
     if (!fabric_rst_n) begin
       irq_enable <= '0;
     end else begin
-      irq_enable <= w_data[12:0];
+      irq_enable <= w_data[13:0] & FLAGS_PRESENT;
     end
   end
 
@@ -399,7 +402,7 @@ module control_regs #(
   always_ff @(posedge apply_clk) begin
     cfg_enable    <= enable_stage;
     cfg_lane_mode <= lane_mode_stage;
-    cfg_showtime  <= showtime_stage;
+    cfg_showtime  <= 16'(showtime_stage);
     cfg_target    <= w_data[14:8];
   end
 
@@ -511,12 +514,25 @@ module control_regs #(
     end
   end
 
+  // Note an apply that replaces a pending configuration
+  // The flag lives on fabric_clk because it is raised and cleared by
+  // control-port writes alone, which are carried out one at a time.
+  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      replaced <= 1'b0;
+    end else if (apply_write & cfg_pending) begin
+      replaced <= 1'b1;
+    end else if (error_write & w_data[13]) begin
+      replaced <= 1'b0;
+    end
+  end
+
   // Interrupt
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(error_flags & irq_enable);
+      irq <= |(error_flags & irq_enable[12:0]) | (replaced & irq_enable[13]);
     end
   end
 
@@ -539,11 +555,11 @@ module control_regs #(
       OFFSET_ID:             register_value = IDENTIFICATION;
       OFFSET_ENABLE:         register_value = {31'd0, enable_stage};
       OFFSET_LANE_MODE:      register_value = {{(32 - LANES){1'b0}}, lane_mode_stage};
-      OFFSET_SHOWTIME:       register_value = {16'd0, showtime_stage};
+      OFFSET_SHOWTIME:       register_value = 32'(showtime_stage);
       OFFSET_APPLY:          register_value = {17'd0, target_field, 7'd0, cfg_pending};
       OFFSET_ACTIVE:         register_value = {active_showtime, 8'd0, active_lanes_field, 3'd0, active_enable};
-      OFFSET_ERROR:          register_value = {19'd0, error_flags};
-      OFFSET_IRQ_ENABLE:     register_value = {19'd0, irq_enable};
+      OFFSET_ERROR:          register_value = {18'd0, replaced, error_flags};
+      OFFSET_IRQ_ENABLE:     register_value = {18'd0, irq_enable};
       OFFSET_BLOCKS_SENT:    register_value = blocks_sent;
       OFFSET_BLOCKS_DROPPED: register_value = blocks_dropped;
       OFFSET_REVISION:       register_value = {16'd0, revision};

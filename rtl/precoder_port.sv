@@ -1,6 +1,8 @@
 // Precoder output register
 
-module precoder_port (
+module precoder_port #(
+  parameter int LANES = 4
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -17,6 +19,7 @@ module precoder_port (
   output logic          send_half,
   output logic          send_parity,
   output logic [1:0]    send_beat,
+  output logic [1:0]    send_next,
   output logic [7:0]    slot_beat,
   input  logic [127:0]  beat_data,
   input  logic [3:0]    beat_active,
@@ -31,6 +34,9 @@ module precoder_port (
 
   output logic          blocks_sent
 );
+
+  // last beat of a tone, one beat per lane
+  localparam logic [1:0] LAST_BEAT = 2'(LANES - 1);
 
   logic [1:0] assembled;
   logic [5:0] sent;
@@ -71,7 +77,7 @@ module precoder_port (
   assign assembled_next = assembled + {1'b0, fill_done};
   assign waiting_next   = assembled_next - sent[1:0];
   assign hold_next      = fill_first_next & (waiting_next == 2'd2);
-  assign last_ready     = available & (send_beat == 2'd3);
+  assign last_ready     = available & (send_beat == LAST_BEAT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,6 +94,15 @@ module precoder_port (
     end else if (output_free) begin
       pc_valid <= available;
     end
+  end
+
+  // Step to the next beat, back to beat 0 after the tone's last. With three
+  // lanes a tone is three beats while its assembly takes four cycles, so
+  // pc_valid falls for one cycle per tone in a steady stream.
+  if (LANES == 4) begin : g_four_beats
+    assign send_next = send_beat + 2'd1;
+  end else begin : g_short_tone
+    assign send_next = (send_beat == LAST_BEAT) ? 2'd0 : send_beat + 2'd1;
   end
 
   // Load the beat tags and advance the send position. The gates also
@@ -110,9 +125,9 @@ module precoder_port (
     end else begin
       pc_tone   <= {beat_number, sent[4:0]};
       pc_line   <= beat_line;
-      pc_last   <= send_beat == 2'd3;
-      send_beat <= send_beat + 2'd1;
-      if (send_beat == 2'd3) begin
+      pc_last   <= send_beat == LAST_BEAT;
+      send_beat <= send_next;
+      if (send_beat == LAST_BEAT) begin
         sent <= sent + 6'd1;
       end
     end
@@ -120,7 +135,7 @@ module precoder_port (
 
   // Load the sample slots. A slot of an inactive line loads zero once and
   // then stays closed until an active line comes to it.
-  assign block_turn = (send_beat == 2'd3) & (sent[4:0] == 5'd31);
+  assign block_turn = (send_beat == LAST_BEAT) & (sent[4:0] == 5'd31);
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic        slot_clk;
@@ -139,7 +154,7 @@ module precoder_port (
       end else if (block_turn) begin
         beat_store <= 2'd0;
       end else if (next_active[slot]) begin
-        beat_store <= send_beat + 2'd1;
+        beat_store <= send_next;
       end
     end
 
@@ -172,7 +187,10 @@ module precoder_port (
     assign pc_data[32*slot +: 32] = data_store;
   end
 
-  // Count a block once its last beat is on the bus
+  // Count a block once the precoder has taken its last beat. That beat
+  // leaves the bus only when it is taken, because pc_valid and the tags hold
+  // until pc_ready, so the count follows the fall of block_end and pc_ready
+  // itself stays out of the counter's gate enable.
   assign block_end = pc_valid & pc_last & (pc_tone[4:0] == 5'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,6 +201,6 @@ module precoder_port (
     end
   end
 
-  assign blocks_sent = block_end & ~block_end_seen;
+  assign blocks_sent = block_end_seen & ~block_end;
 
 endmodule

@@ -27,6 +27,7 @@ module tone_reorder #(
   input  logic                 send_half,
   input  logic                 send_parity,
   input  logic [1:0]           send_beat,
+  input  logic [1:0]           send_next,
   input  logic [7:0]           slot_beat,
   output logic [127:0]         beat_data,
   output logic [3:0]           beat_active,
@@ -35,22 +36,26 @@ module tone_reorder #(
   output logic [6:0]           beat_number
 );
 
-  logic [1:0][63:0]       block_order;
-  logic [1:0][15:0]       block_active;
-  logic [1:0][6:0]        block_number;
-  logic [15:0]            order_active;
+  // precoder positions, four per lane
+  localparam int POSITIONS = 4 * LANES;
 
-  logic [1:0][15:0][31:0] sample;
-  logic [127:0]           source;
-  logic [3:0]             source_read;
-  logic [63:0]            write_order;
+  logic [1:0][4*POSITIONS-1:0]     block_order;
+  logic [1:0][POSITIONS-1:0]       block_active;
+  logic [1:0][6:0]                 block_number;
+  logic [POSITIONS-1:0]            order_active;
 
-  logic [511:0]           send_samples;
-  logic [15:0]            send_active;
-  logic [63:0]            send_order;
-  logic [1:0]             next_beat;
+  logic [1:0][POSITIONS-1:0][31:0] sample;
+  logic [127:0]                    source;
+  logic [3:0]                      source_read;
+  logic [4*POSITIONS-1:0]          write_order;
 
-  // Widen the lane inputs to four banks
+  logic [511:0]                    send_samples;
+  logic [15:0]                     send_active;
+  logic [63:0]                     send_order;
+
+  // Widen the lane inputs to four banks. A position whose line lies in a
+  // missing bank is never written, and its line is never active, so it is
+  // sent as a zero sample.
   for (genvar bank = 0; bank < 4; bank++) begin : g_source
     if (bank < LANES) begin : g_present
       assign source[32*bank +: 32] = capture_data[32*bank +: 32];
@@ -62,7 +67,7 @@ module tone_reorder #(
   end
 
   // Mark the positions whose line is active
-  for (genvar position = 0; position < 16; position++) begin : g_active
+  for (genvar position = 0; position < POSITIONS; position++) begin : g_active
     assign order_active[position] = block_lines[order_word[4*position +: 4]];
   end
 
@@ -70,13 +75,13 @@ module tone_reorder #(
   // because the last tone of one block is still being sent while the
   // first tone of the next is assembled.
   for (genvar parity = 0; parity < 2; parity++) begin : g_block
-    logic        order_enable;
-    logic        number_enable;
-    logic        order_clk;
-    logic        number_clk;
-    logic [63:0] order_store;
-    logic [15:0] active_store;
-    logic [6:0]  number_store;
+    logic                   order_enable;
+    logic                   number_enable;
+    logic                   order_clk;
+    logic                   number_clk;
+    logic [4*POSITIONS-1:0] order_store;
+    logic [POSITIONS-1:0]   active_store;
+    logic [6:0]             number_store;
 
     assign order_enable  = order_load & (order_parity == parity);
     assign number_enable = number_load & (number_parity == parity);
@@ -89,7 +94,7 @@ module tone_reorder #(
     );
 
     always_ff @(posedge order_clk) begin
-      order_store  <= order_word;
+      order_store  <= order_word[4*POSITIONS-1:0];
       active_store <= order_active;
     end
 
@@ -114,7 +119,7 @@ module tone_reorder #(
   // Write each position from the bank holding its line. The tone is
   // then stored in precoder order, so a beat is four adjacent positions
   // and no crossbar stands before the output register.
-  for (genvar position = 0; position < 16; position++) begin : g_position
+  for (genvar position = 0; position < POSITIONS; position++) begin : g_position
     logic [1:0]  line_bank;
     logic [1:0]  line_step;
     logic        line_here;
@@ -147,10 +152,11 @@ module tone_reorder #(
     end
   end
 
-  // Select the beat of the tone being sent
-  assign send_samples = send_half ? sample[1] : sample[0];
-  assign send_active  = send_parity ? block_active[1] : block_active[0];
-  assign send_order   = send_parity ? block_order[1] : block_order[0];
+  // Select the beat of the tone being sent. Positions that the part lacks
+  // read as zero, and the beat count never reaches them.
+  assign send_samples = 512'(send_half ? sample[1] : sample[0]);
+  assign send_active  = 16'(send_parity ? block_active[1] : block_active[0]);
+  assign send_order   = 64'(send_parity ? block_order[1] : block_order[0]);
 
   assign beat_active = send_active[4*send_beat +: 4];
   assign beat_line   = send_order[16*send_beat +: 16];
@@ -162,7 +168,6 @@ module tone_reorder #(
   end
 
   // Lines of the next beat in this block, for the slots' beat selects
-  assign next_beat   = send_beat + 2'd1;
-  assign next_active = send_active[4*next_beat +: 4];
+  assign next_active = send_active[4*send_next +: 4];
 
 endmodule

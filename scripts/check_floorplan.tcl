@@ -12,20 +12,22 @@ proc pass {message} {
 
 # read the database and the flow's settings
 foreach variable {PLACED_ODB FLOW_CONFIG} {
-  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+  if {![info exists ::env($variable)] || ![file exists [lindex $::env($variable) 0]]} {
     puts "FAIL $variable is not set or names no file (PLACED_ODB=placed.odb FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl)"
     exit 1
   }
 }
 read_db $::env(PLACED_ODB)
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config_file $::env(FLOW_CONFIG) {
+  set config [open $config_file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 puts "Checking $::env(PLACED_ODB) against $::env(FLOW_CONFIG)"
 
 set block [ord::get_db_block]
@@ -66,7 +68,8 @@ if {$utilization <= 60.0} {
 }
 
 # macros: one column near 0.3 of the core width, banks alternating R0 and
-# MX from lane 0 down, the order table MX above them, none rotated
+# MX from lane 0 down with an unpaired last bank MX, the order table MX
+# above them, none rotated
 set column {}
 set banks {}
 foreach inst $macros {
@@ -91,7 +94,7 @@ set before $failures
 set above [expr {[info exists order] ? [[$order getBBox] yMin] : [$core yMax]}]
 foreach entry $banks {
   lassign $entry lane inst
-  set expected [expr {$lane % 2 == 0 ? "R0" : "MX"}]
+  set expected [expr {$lane % 2 == 0 && $lane + 1 < [llength $banks] ? "R0" : "MX"}]
   if {[$inst getOrient] ne $expected} {
     fail "bank $lane is [$inst getOrient], expected $expected"
   }
@@ -101,7 +104,7 @@ foreach entry $banks {
   set above [[$inst getBBox] yMin]
 }
 if {$failures == $before} {
-  pass "[llength $banks] banks alternate R0 and MX from lane 0 down, below the order table"
+  pass "[llength $banks] banks alternate R0 and MX from lane 0 down, an unpaired last bank MX, below the order table"
 }
 
 # keep-outs: no cell within 10 um of a macro's ends or 5 um of its edges
@@ -177,11 +180,17 @@ foreach bterm [$block getBTerms] {
     set lane [expr {$bit / ($width / [llength $banks])}]
     set low [$core yMax]
     set high [$core yMin]
+    set pair 0
     foreach entry $banks {
       if {[lindex $entry 0] / 2 == $lane / 2} {
         set low [expr {min($low, [[[lindex $entry 1] getBBox] yMin])}]
         set high [expr {max($high, [[[lindex $entry 1] getBBox] yMax])}]
+        incr pair
       }
+    }
+    # An unpaired bank's lane may also use the height of its own channel.
+    if {$pair == 1 && $lane > 0} {
+      set high [[[lindex $banks [expr {$lane - 1}] 1] getBBox] yMin]
     }
     if {[$box yMin] < $low || [$box yMax] > $high} {
       fail "port $name lies outside the height of lane $lane's bank pair"

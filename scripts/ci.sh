@@ -4,7 +4,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-results=build/flow/results/ihp-sg13g2/dmt_encoder/base
+part=dmt_encoder_l12
+results=build/flow/results/ihp-sg13g2/$part/base
 passed=0
 failed=0
 
@@ -27,25 +28,23 @@ step "reference model known-answer test"
 scripts/run_model_kat.sh
 tally $?
 
-# Start the flow through placement beside the function checks
-step "flow through placement, in the background (log build/ci/flow.log)"
-make --no-print-directory place NUM_CORES=8 > build/ci/flow.log 2>&1 &
+# Start the 12-line part's flow through placement beside the function checks
+step "flow of $part through placement, in the background (log build/ci/flow.log)"
+make --no-print-directory place PART=$part NUM_CORES=8 > build/ci/flow.log 2>&1 &
 flow=$!
 
-step "sign-off: lock, design, bench, coverage, mutants"
-signoff run signoff/dmt_encoder.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
+step "sign-off of dmt_encoder_l12: lock, design, bench, coverage, mutants"
+signoff run signoff/dmt_encoder_l12.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-function-l12
 tally $?
 
-# Release 1.3's function, on a copy of the sources with its change applied
-step "sign-off of the release 1.3 change: design, bench, coverage, mutants"
-if make --no-print-directory meco-source > build/ci/meco_source.log 2>&1; then
-  signoff run signoff/dmt_encoder_meco.toml --only design,bench,coverage,mutants --out build/ci/signoff-function-meco
-  tally $?
-else
-  tail -20 build/ci/meco_source.log
-  echo "ci: the release 1.3 change does not apply"
-  tally 1
-fi
+step "sign-off of dmt_encoder: design, bench, coverage, mutants"
+signoff run signoff/dmt_encoder.toml --only design,bench,coverage,mutants -j 6 --out build/ci/signoff-function
+tally $?
+
+# The 16-line sources against release 1.3's RTL
+step "equivalence of the 16-line sources with release 1.3"
+make --no-print-directory check-release-source
+tally $?
 
 step "waiting for the flow"
 if wait $flow; then
@@ -60,7 +59,7 @@ fi
 # Constraints and taps on the placed database
 if [ -f $results/3_place.odb ]; then
   step "sign-off early checks on the placed database"
-  signoff run signoff/dmt_encoder.toml --early $results/3_place.odb --out build/ci/signoff-early
+  signoff run signoff/$part.toml --early $results/3_place.odb --out build/ci/signoff-early
   tally $?
 else
   echo "ci: no placed database, early checks not run"
@@ -69,7 +68,7 @@ fi
 
 # Control outputs known after reset
 step "four-state reset check of the synthesized netlist"
-scripts/xcheck.sh $results/1_2_yosys.v
+PART=$part scripts/xcheck.sh $results/1_2_yosys.v
 tally $?
 
 echo

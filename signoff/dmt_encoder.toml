@@ -1,6 +1,8 @@
-# The IR check feeds each rail only where the chip's TopMetal2 grid crosses
-# the block's straps, as the integration notes ask of the chip. make
-# chip-feed writes the points from the final database.
+# The 16-line part. Its layout is release 1.3's, which make release-1.3
+# rebuilds from that release's commit, so a run of this configuration
+# judges the sources here against release 1.3's netlist and layout. The IR
+# check feeds each rail only where the chip's TopMetal2 grid crosses the
+# block's straps, as the integration notes ask of the chip.
 include = ["signoff/dmt_encoder.limits.toml", "signoff/dmt_encoder.feed.toml"]
 design = "design.json"
 
@@ -10,13 +12,20 @@ patience = 4
 
 # The flow variant whose results are judged (-D variant=NAME).
 [vars]
-variant = "base"
+variant = "meco"
 
-# The repaired variant eco shares its synthesis with base.
 [files]
-synth = "build/flow/results/ihp-sg13g2/dmt_encoder/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dmt_encoder/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dmt_encoder/$variant/6_final.gds"
+synth = "build/release-1.3/build/flow/results/ihp-sg13g2/dmt_encoder/meco_synth/1_2_yosys.v"
+odb = "build/release-1.3/build/flow/results/ihp-sg13g2/dmt_encoder/$variant/6_final.odb"
+gds = "build/release-1.3/build/flow/results/ihp-sg13g2/dmt_encoder/$variant/6_final.gds"
+
+# Release 1.3 changed release 1.2 in metal only: every base layer, the
+# placement, the clock tree, the pins and the top metal layers stay.
+[frozen]
+start = "build/release-1.3/build/release-1.2/build/flow/results/ihp-sg13g2/dmt_encoder/eco/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "release 1.3 changes function through spare cells and wiring on Metal1 to Metal5 only, so that the base masks and the top metal masks of release 1.2 are reused"
 
 [[mode]]
 name = "func"

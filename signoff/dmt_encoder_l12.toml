@@ -1,34 +1,22 @@
-# Release 1.3: the metal-only change on release 1.2's repaired database.
-# make meco-source applies eco/release_1_3.patch to a copy of the sources,
-# make meco-synth synthesizes it, and the spares are connected as
-# eco/meco_connections.tcl lists.
-include = ["signoff/dmt_encoder.limits.toml", "signoff/dmt_encoder.feed.toml"]
-design = "build/meco/design.json"
-name = "dmt_encoder-meco"
+# The 12-line part. The IR check feeds each rail only where the chip's
+# TopMetal2 grid crosses the block's straps, as the integration notes ask
+# of the chip. make chip-feed PART=dmt_encoder_l12 writes the points.
+include = ["signoff/dmt_encoder_l12.limits.toml", "signoff/dmt_encoder_l12.feed.toml"]
+design = "design_l12.json"
 
-# About 35,000 cells with five SRAMs: the equivalence proofs, the decks and
+# About 25,000 cells with four SRAMs: the equivalence proofs, the decks and
 # gate simulation need more than the default time-outs.
 patience = 4
 
 # The flow variant whose results are judged (-D variant=NAME).
 [vars]
-variant = "meco"
+variant = "base"
 
+# The repaired variant eco shares its synthesis with base.
 [files]
-synth = "build/flow/results/ihp-sg13g2/dmt_encoder/meco_synth/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dmt_encoder/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dmt_encoder/$variant/6_final.gds"
-
-# Every base layer, the placement, the clock tree and the pins stay as
-# release 1.2 has them, and so do the top layers of the grid. The new wires
-# are drawn on Metal2 and Metal3 only, but five of the reconnected nets had
-# wiring on Metal4 and Metal5 in release 1.2, which goes with their old
-# routes, so those layers and Via3 and Via4 change by removal.
-[frozen]
-start = "build/release-1.2/build/flow/results/ihp-sg13g2/dmt_encoder/eco/6_final.odb"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "release 1.3 changes function through spare cells and wiring on Metal1 to Metal5 only, so that the base masks and the top metal masks of release 1.2 are reused"
+synth = "build/flow/results/ihp-sg13g2/dmt_encoder_l12/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dmt_encoder_l12/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dmt_encoder_l12/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,1 @@
+0b480c484a1a92e93fe52a8a44b395afb5ffec02

@@ -1,0 +1,20 @@
+# 16-line part: four lanes, four banks
+
+export PART_DESIGN = design.json
+
+# Core set at RTL freeze from 54% utilization by placed cells and macros:
+# 502,906 um2 of cells (run 03) and 435,556 um2 of macros need 1,737,900 um2,
+# a 1.5:1 rectangle of 1,615.7 x 1,077.3 um (285 rows of 3.78 um), with its
+# corner on the Metal2 and Metal3 track grids. The margin holds the pins.
+export CORE_AREA = 15.36 15.12 1631.04 1092.42
+export DIE_AREA = 0 0 1646.40 1107.54
+
+# Macro column, from the north edge down (flow/plan.tcl)
+export COLUMN_FRACTION = 0.3
+export NORTH_BAND = 150.0
+export CHANNEL = 110.0
+export LOWER_CHANNEL = 110.0
+export BACK_GAP = 40.0
+
+# Spares take about 2% of the placed cell area of release 1.1.
+export SPARE_AREA_BASIS = 554747
