@@ -4,6 +4,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PART ?= dmt_encoder
+export PART
 VARIANT ?= base
 include flow/parts/$(PART).mk
 WORK := $(CURDIR)/build/flow
@@ -237,11 +238,11 @@ signoff-checks:
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	PLACED_ODB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/run_model_kat.sh || status=1; \
-	scripts/scan_flush.sh $(RESULTS)/6_final.odb || status=1; \
-	scripts/xcheck.sh $(RESULTS)/6_final.v || status=1; \
+	scripts/scan_flush.sh $(RESULTS)/6_final.odb build/verif/scan_flush/$(PART) || status=1; \
+	scripts/xcheck.sh $(RESULTS)/6_final.v build/xcheck/$(PART) || status=1; \
 	DESIGN=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/gating_share.tcl || status=1; \
 	$(MAKE) --no-print-directory check-ties || status=1; \
-	DESIGN_JSON=$(DESIGN_JSON) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) scripts/power_loads.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
+	DESIGN_JSON=$(DESIGN_JSON) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) scripts/power_loads.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef build/verif/power_loads/$(PART) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-chip-feed || status=1; \
 	DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/cell_breakdown.tcl > $(REPORTS)/cell_breakdown.txt 2>&1 || status=1; \

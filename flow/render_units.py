@@ -6,13 +6,21 @@ import pya
 unit_map = os.environ["UNIT_MAP"]
 picture = os.environ["IMAGE"]
 
-# colour per unit, drawn in this order
-colours = [
-    ("other", 0xb0b0b0),
-    ("lane0", 0x1f77b4),
-    ("lane1", 0x17becf),
-    ("lane2", 0x2ca02c),
-    ("lane3", 0xbcbd22),
+# read the cells' boxes
+boxes = []
+with open(unit_map) as lines:
+    for line in lines:
+        fields = line.split()
+        boxes.append((fields[0], pya.DBox(*(float(value) for value in fields[1:5]))))
+
+# Colour per unit, drawn in this order, with as many lanes as the map holds
+lane_colours = [0x1f77b4, 0x17becf, 0x2ca02c, 0xbcbd22]
+lanes = sorted({int(name[4:]) for name, box in boxes if name.startswith("lane")})
+if lanes != list(range(len(lanes))) or len(lanes) > len(lane_colours):
+    raise RuntimeError(f"render_units: lanes {lanes} in {unit_map}, expected 1 to {len(lane_colours)} lanes from lane 0")
+colours = [("other", 0xb0b0b0)]
+colours += [(f"lane{lane}", lane_colours[lane]) for lane in lanes]
+colours += [
     ("read", 0xd62728),
     ("order", 0x9467bd),
     ("control", 0xff7f0e),
@@ -30,14 +38,13 @@ for index, (name, colour) in enumerate(colours):
     layers[name] = layout.layer(index + 1, 0)
 outline = layout.layer(100, 0)
 
-with open(unit_map) as lines:
-    for line in lines:
-        fields = line.split()
-        box = pya.DBox(*(float(value) for value in fields[1:5]))
-        if fields[0] == "die":
-            top.shapes(outline).insert(box)
-        else:
-            top.shapes(layers[fields[0]]).insert(box)
+for name, box in boxes:
+    if name == "die":
+        top.shapes(outline).insert(box)
+    elif name in layers:
+        top.shapes(layers[name]).insert(box)
+    else:
+        raise RuntimeError(f"render_units: unit {name} in {unit_map} has no colour")
 
 # draw filled boxes, the die as a frame
 view = pya.LayoutView()

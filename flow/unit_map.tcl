@@ -4,15 +4,26 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
-# Name the unit of a cell from its hierarchical name.
+# Name the unit of a cell from its hierarchical name, with a unit for
+# each lane of the design's fr_desc_tvalid bus.
+set lanes 0
+set prefixes {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^fr_desc_tvalid\[(\d+)\]$} [$bterm getName] -> lane]} {
+    lappend prefixes "g_lane\[$lane\]." lane$lane "u_bank\[$lane\]." lane$lane
+    incr lanes
+  }
+}
+if {$lanes == 0} {
+  error "unit_map: no fr_desc_tvalid port to count the lanes by"
+}
+lappend prefixes u_reader. read u_reorder. read u_port. read u_tracker. read u_order. order u_control. control
+puts "unit_map: [$block getName] with $lanes lanes"
+
 proc unit_of_name {name} {
+  global prefixes
   set plain [string map {\\ ""} $name]
-  foreach {prefix unit} {
-    g_lane[0]. lane0 g_lane[1]. lane1 g_lane[2]. lane2 g_lane[3]. lane3
-    u_bank[0]. lane0 u_bank[1]. lane1 u_bank[2]. lane2 u_bank[3]. lane3
-    u_reader. read u_reorder. read u_port. read u_tracker. read
-    u_order. order u_control. control
-  } {
+  foreach {prefix unit} $prefixes {
     if {[string equal -length [string length $prefix] $prefix $plain]} {
       return $unit
     }

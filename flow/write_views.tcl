@@ -6,6 +6,7 @@
 set corner $::env(CORNER)
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
+set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
@@ -22,6 +23,9 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 read_db $results/6_final.odb
+if {[[ord::get_db_block] getName] ne $part} {
+  error "write_views: $results/6_final.odb holds [[ord::get_db_block] getName], not $part"
+}
 
 # Read the functional constraints without input drivers, because the
 # model would otherwise count the driver into every arc.
@@ -53,8 +57,8 @@ if {[string first set_driving_cell $constraints] >= 0} {
 }
 
 # write the timing model
-write_timing_model -library_name dmt_encoder_$corner $views/dmt_encoder_$corner.lib
-puts "write_views: wrote $views/dmt_encoder_$corner.lib"
+write_timing_model -library_name ${part}_$corner $views/${part}_$corner.lib
+puts "write_views: wrote $views/${part}_$corner.lib"
 
 # The abstract is written once, with the slow corner. Obstruct Metal1 to
 # Metal5 over the whole outline first, in this session only: the abstract
@@ -67,6 +71,6 @@ if {$corner eq "slow"} {
     set layer [[ord::get_db_tech] findLayer $name]
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
-  write_abstract_lef -bloat_occupied_layers $views/dmt_encoder.lef
-  puts "write_views: wrote $views/dmt_encoder.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$part.lef
+  puts "write_views: wrote $views/$part.lef"
 }

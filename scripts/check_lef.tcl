@@ -1,10 +1,11 @@
 # Abstract view check
 
-# Run in tclsh: tclsh scripts/check_lef.tcl LEF NETLIST
+# Run in tclsh: PART=dmt_encoder tclsh scripts/check_lef.tcl LEF NETLIST
 lassign $argv lef_path netlist_path
 if {$lef_path eq "" || $netlist_path eq ""} {
   error "usage: tclsh scripts/check_lef.tcl LEF NETLIST"
 }
+set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
 set failures 0
 proc fail {message} {
   global failures
@@ -36,8 +37,8 @@ puts "check_lef: [llength $ports] ports in [file tail $netlist_path]"
 set channel [open $lef_path]
 set text [read $channel]
 close $channel
-if {![regexp {MACRO\s+dmt_encoder\s} $text]} {
-  error "check_lef: no MACRO dmt_encoder in $lef_path"
+if {![regexp "MACRO\\s+$part\\s" $text]} {
+  error "check_lef: no MACRO $part in $lef_path"
 }
 if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $text -> width height]} {
   error "check_lef: no SIZE in $lef_path"
@@ -70,8 +71,8 @@ foreach line [split $text \n] {
 }
 puts "check_lef: [dict size $pins] pins and [llength $obstructions] obstruction shapes, outline $width x $height um"
 
-# The outline must be the die of the flow settings.
-set channel [open [file join [file dirname [info script]] .. flow config.mk]]
+# The outline must be the die of the part's flow settings.
+set channel [open [file join [file dirname [info script]] .. flow parts $part.mk]]
 regexp {DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)} [read $channel] -> die_x0 die_y0 die_x1 die_y1
 close $channel
 if {abs($width - ($die_x1 - $die_x0)) > 0.001 || abs($height - ($die_y1 - $die_y0)) > 0.001} {

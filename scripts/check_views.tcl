@@ -1,14 +1,15 @@
 # Liberty view check
 
 # Run in openroad from the project's root, one corner a session:
-#   CORNER=slow RESULTS_DIR=build/.../eco VIEWS_DIR=build/views REPORTS_DIR=build/.../reports/...
+#   CORNER=slow PART=dmt_encoder RESULTS_DIR=build/.../eco VIEWS_DIR=build/views REPORTS_DIR=build/.../reports/...
 #     openroad -no_init -exit scripts/check_views.tcl
 # LIBERTY names another view to check in place of the corner's own.
 set corner $::env(CORNER)
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set reports $::env(REPORTS_DIR)
-set liberty [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) : "$views/dmt_encoder_$corner.lib"}]
+set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
+set liberty [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) : "$views/${part}_$corner.lib"}]
 set parasitics $results/6_final_$corner.spef
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
@@ -84,6 +85,9 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 read_db $results/6_final.odb
+if {[[ord::get_db_block] getName] ne $part} {
+  error "check_views: $results/6_final.odb holds [[ord::get_db_block] getName], not $part"
+}
 
 # Set the loads before the parasitics are read. A load set later is timed
 # as if it were missing.
@@ -132,9 +136,9 @@ dict for {name direction} $directions {
   lappend connections "    .$name\($name\)"
 }
 set channel [open $work/wrapper.v w]
-puts $channel "module dmt_encoder_wrapper ([join [dict keys $directions] {, }]);"
+puts $channel "module ${part}_wrapper ([join [dict keys $directions] {, }]);"
 puts $channel [join $declarations \n]
-puts $channel "  dmt_encoder u_block (\n[join $connections ,\n]\n  );"
+puts $channel "  $part u_block (\n[join $connections ,\n]\n  );"
 puts $channel "endmodule"
 close $channel
 
@@ -142,7 +146,7 @@ close $channel
 set channel [open $work/model.tcl w]
 puts $channel "read_liberty [file normalize $liberty]"
 puts $channel "read_verilog $work/wrapper.v"
-puts $channel "link_design dmt_encoder_wrapper"
+puts $channel "link_design ${part}_wrapper"
 puts $channel $probe
 puts $channel "foreach line \[port_arcs {$interfaces}\] { puts \"ARC \$line\" }"
 close $channel

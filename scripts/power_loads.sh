@@ -5,8 +5,8 @@ set -euo pipefail
 database=${1:?usage: scripts/power_loads.sh DATABASE.odb [TYPICAL.spef] [WORK]}
 spef=${2:-}
 work=${3:-build/verif/power_loads}
-design_json=${DESIGN_JSON:-design.json}
-signoff_config=${SIGNOFF_CONFIG:-signoff/dmt_encoder.toml}
+part=${PART:-dmt_encoder}
+signoff_config=${SIGNOFF_CONFIG:-signoff/$part.toml}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 started=$SECONDS
 
@@ -25,6 +25,13 @@ rm -rf "$work"
 mkdir -p "$work"
 [ -f "$database" ] || fail "$database not found"
 [ -z "$spef" ] || [ -f "$spef" ] || fail "$spef not found"
+
+# take the part's own design file unless DESIGN_JSON names one
+design_json=${DESIGN_JSON:-}
+if [ -z "$design_json" ]; then
+  [ -f "flow/parts/$part.mk" ] || fail "no part $part in flow/parts"
+  design_json=$(sed -n 's/^export PART_DESIGN *= *//p' "flow/parts/$part.mk")
+fi
 
 # Read the bench's files, runs and clock from the design description, and
 # each macro's model from the sign-off configuration, else the kit's.
@@ -45,16 +52,21 @@ for macro in design.get("macros") or []:
         files = [f"{kit}/sg13g2_sram/verilog/{macro}.v", f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_{core}.v"]
     memories += [f for f in files if f not in memories]
 quote = lambda items: "(" + " ".join(shlex.quote(item) for item in items) + ")"
+defines = bench.get("defines") or []
+if isinstance(defines, dict):
+    defines = [f"{name}={value}" for name, value in defines.items()]
+print("design_top=" + shlex.quote(design["top"]))
 print("bench_top=" + shlex.quote(bench["top"]))
 print("bench_files=" + quote(bench["files"]))
 print("bench_inc=" + quote("-I" + d for d in bench.get("inc") or []))
-print("bench_defines=" + quote("+define+" + d for d in bench.get("defines") or []))
+print("bench_defines=" + quote("+define+" + d for d in defines))
 print("bench_runs=" + quote(bench["plusargs"]))
 print("memories=" + quote(memories))
 print("period_ns=" + str(design["clocks"][0]["period_ns"]))
 EOF
 ) || fail "cannot read $design_json or $signoff_config"
 eval "$settings"
+[ "$design_top" = "$part" ] || fail "$design_json describes $design_top, not $part"
 [ "$bench_top" = dmt_encoder_tb ] || fail "bench top is $bench_top, expected dmt_encoder_tb"
 for file in "${bench_files[@]}" "${memories[@]}"; do
   [ -f "$file" ] || fail "$file not found"
@@ -70,6 +82,7 @@ cp "$database" "$work/design.odb"
 DATABASE=$work/design.odb NETLIST=$work/netlist.v timeout 300 \
   openroad -no_init -threads 2 -exit scripts/scan_flush_netlist.tcl > "$work/netlist.log" 2>&1 \
   || fail "netlist writing failed, see $work/netlist.log"
+grep -q "^module $part\b" "$work/netlist.v" || fail "$database holds no module $part"
 
 # model the cells from their Liberty
 echo "power_loads: modelling cells from Liberty"

@@ -107,11 +107,19 @@ proc saif_window {source log target} {
 # the read side. Every buffer, inverter and clock gate on the way to a clock
 # pin belongs to the clock tree.
 set block [ord::get_db_block]
-set unit_names {lane0 lane1 lane2 lane3 read order control other clock}
-set unit_titles {
-  lane0 "lane 0" lane1 "lane 1" lane2 "lane 2" lane3 "lane 3"
-  read "read side" order "order table" control "control" other "resets and other" clock "clock tree"
+set lanes [llength [get_ports {fr_desc_tvalid[*]}]]
+puts "power_loads: [$block getName] with $lanes lanes"
+if {$lanes == 0} {
+  fail "no fr_desc_tvalid port to count the lanes by"
 }
+set unit_names {}
+set unit_titles {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend unit_names lane$lane
+  lappend unit_titles lane$lane "lane $lane"
+}
+lappend unit_names read order control other clock
+lappend unit_titles read "read side" order "order table" control "control" other "resets and other" clock "clock tree"
 
 proc unit_of_name {name} {
   set name [string map {\\ {}} $name]
@@ -275,8 +283,8 @@ foreach inst [$block getInsts] {
   set unit_of($name) $unit
 }
 puts "power_loads: [array size unit_of] cells sorted into units, [array size clock_cells] on clock paths, $traced placed by their connections ($mixed of them in no single unit), fill and tap cells under other"
-if {[llength $macros] != 5} {
-  fail "expected 5 macros, found [llength $macros]"
+if {[llength $macros] != $lanes + 1} {
+  fail "expected [expr {$lanes + 1}] macros, a bank per lane and the order table, found [llength $macros]"
 }
 
 # one report for each load

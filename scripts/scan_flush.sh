@@ -4,6 +4,7 @@ set -euo pipefail
 
 design=${1:?usage: scripts/scan_flush.sh DATABASE.odb|NETLIST.v [WORK]}
 work=${2:-build/verif/scan_flush}
+part=${PART:-dmt_encoder}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 started=$SECONDS
 
@@ -35,11 +36,12 @@ case "$design" in
     netlist=$design
     ;;
 esac
+grep -q "^module $part\b" "$netlist" || fail "$netlist holds no module $part"
 
 # trace the chains in the netlist
-echo "scan_flush: tracing the chains in $netlist"
+echo "scan_flush: tracing the chains of $part in $netlist"
 set +e
-NETLIST=$netlist CHAINS=$work/chains.txt timeout 300 \
+PART=$part NETLIST=$netlist CHAINS=$work/chains.txt timeout 300 \
   openroad -no_init -threads 2 -exit scripts/scan_flush_trace.tcl > "$work/trace.log" 2>&1
 status=$?
 set -e
@@ -61,7 +63,7 @@ TMPDIR=/tmp timeout 120 yosys -q -l "$work/cells.log" -p "
 # build
 echo "scan_flush: building the simulation"
 timeout 600 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
-  --build-jobs 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" -Mdir "$work/obj" -o scan_flush --top-module scan_flush_tb \
+  --build-jobs 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" -Mdir "$work/obj" -o scan_flush --top-module scan_flush_tb -DDUT_MODULE=$part \
   tests/scan_flush_tb.sv tests/sg13g2_slgcp_1.v "$work/cells.v" "$work/srams.v" "$netlist" \
   > "$work/build.log" 2>&1 || fail "verilator build failed, see $work/build.log"
 echo "scan_flush: built in $((SECONDS - started)) s"

@@ -10,9 +10,10 @@ foreach sram $srams {
   read_lef $kit/sg13g2_sram/lef/$sram.lef
   read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 }
-puts "scan_flush: reading $::env(NETLIST)"
+set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
+puts "scan_flush: reading $part from $::env(NETLIST)"
 read_verilog $::env(NETLIST)
-link_design dmt_encoder
+link_design $part
 set block [ord::get_db_block]
 
 set chain_count 8

@@ -2,8 +2,9 @@
 # Four-state reset check of a netlist in Icarus
 set -euo pipefail
 
-netlist=${1:?usage: xcheck.sh NETLIST}
-work=build/xcheck
+netlist=${1:?usage: xcheck.sh NETLIST [WORK]}
+work=${2:-build/xcheck}
+part=${PART:-dmt_encoder}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 mkdir -p $work
@@ -12,8 +13,18 @@ if [ ! -f "$netlist" ]; then
   exit 1
 fi
 
-echo "xcheck: compiling $netlist with the kit's cell and SRAM models"
-iverilog -g2012 -DFUNCTIONAL -o $work/xcheck.vvp -s xcheck_tb \
+# take the lane count from the width of fr_desc_tvalid in the part's module
+lanes=$(awk -v top="$part" '
+  $1 == "module" { name = $2; sub(/\(.*/, "", name); inside = (name == top) }
+  inside && $1 == "input" && $3 ~ /^fr_desc_tvalid;?$/ { split($2, range, /[^0-9]+/); print range[2] - range[3] + 1; exit }
+' "$netlist")
+if [ -z "$lanes" ]; then
+  echo "xcheck: $netlist has no module $part with an fr_desc_tvalid bus"
+  exit 1
+fi
+
+echo "xcheck: compiling $part ($lanes lanes) from $netlist with the kit's cell and SRAM models"
+iverilog -g2012 -DFUNCTIONAL -DDUT_MODULE=$part -DDUT_LANES=$lanes -o $work/xcheck.vvp -s xcheck_tb \
   tests/xcheck_tb.v "$netlist" \
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \

@@ -3,7 +3,6 @@
 
 module scan_flush_tb;
 
-  localparam int LANES = 4;
   localparam int CHAINS = 8;
   localparam realtime PERIOD = 40ns;
 
@@ -13,13 +12,11 @@ module scan_flush_tb;
   wire  [7:0] scan_out;
 
   // Shift mode: resets released, scan enable and the reset bypass held on,
-  // every functional input held low.
-  dmt_encoder dut (
+  // every functional input held low. DUT_MODULE names the part's top.
+  `DUT_MODULE dut (
     .clk(clk), .rst_n(1'b1), .fabric_clk(fabric_clk), .fabric_rst_n(1'b1),
-    .fr_pay_tdata({32*LANES{1'b0}}), .fr_pay_tvalid({LANES{1'b0}}), .fr_pay_tlast({LANES{1'b0}}),
-    .fr_pay_tuser({4*LANES{1'b0}}), .fr_pay_tready(),
-    .fr_desc_tdata({32*LANES{1'b0}}), .fr_desc_tvalid({LANES{1'b0}}), .fr_desc_tuser({6*LANES{1'b0}}),
-    .fr_desc_tlast({LANES{1'b0}}), .fr_desc_tready(),
+    .fr_pay_tdata('0), .fr_pay_tvalid('0), .fr_pay_tlast('0), .fr_pay_tuser('0), .fr_pay_tready(),
+    .fr_desc_tdata('0), .fr_desc_tvalid('0), .fr_desc_tuser('0), .fr_desc_tlast('0), .fr_desc_tready(),
     .pc_valid(), .pc_ready(1'b0), .pc_data(), .pc_tone(), .pc_line(), .pc_last(),
     .s_axil_awaddr(12'h000), .s_axil_awvalid(1'b0), .s_axil_awready(),
     .s_axil_wdata(32'h0), .s_axil_wstrb(4'h0), .s_axil_wvalid(1'b0), .s_axil_wready(),

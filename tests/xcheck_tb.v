@@ -3,7 +3,8 @@
 
 module xcheck_tb;
 
-  localparam integer LANES = 4;
+  // DUT_MODULE and DUT_LANES come from the netlist under test
+  localparam integer LANES = `DUT_LANES;
 
   reg clk = 1'b0;
   reg fabric_clk = 1'b0;
@@ -49,7 +50,7 @@ module xcheck_tb;
   wire irq;
   wire [7:0] scan_out;
 
-  dmt_encoder dut (
+  `DUT_MODULE dut (
     .clk(clk), .rst_n(rst_n), .fabric_clk(fabric_clk), .fabric_rst_n(fabric_rst_n),
     .fr_pay_tdata(fr_pay_tdata), .fr_pay_tvalid(fr_pay_tvalid), .fr_pay_tlast(fr_pay_tlast),
     .fr_pay_tuser(fr_pay_tuser), .fr_pay_tready(fr_pay_tready),

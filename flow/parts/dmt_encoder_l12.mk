@@ -2,17 +2,30 @@
 
 export PART_DESIGN = design_l12.json
 
-# Trial core until RTL freeze: 54% of the trial placement, 399,360 um2 of
-# placed cells and 339,289 um2 of macros.
+# Core set at RTL freeze from 54% utilization by placed cells and macros:
+# 399,135 um2 of cells (the frozen netlist at placement) and 339,289 um2 of
+# macros need 1,367,452 um2, and the nearest 1.5:1 rectangle on whole rows
+# and Metal2 tracks is 1,434.24 x 956.34 um (253 rows), at 53.8%.
 export CORE_AREA = 15.36 15.12 1449.60 971.46
 export DIE_AREA = 0 0 1464.96 986.58
 
-# Macro column, from the north edge down (flow/plan.tcl)
+# Macro column, from the north edge down (flow/plan.tcl). The trial
+# placements put 196,000 um2 of cells west of the column, mostly the lanes,
+# and 69,000 um2 east of it, mostly the read side. At 0.32 of the width
+# the two sides are filled to 45% and 38%, against 44% and 31% at 0.27.
+# The lower channel carries lane 2's write bus (42 nets), bank 2's read
+# data (32) and read address and enable (9). With half of Metal3 held in
+# reserve its 70 um between the keep-outs give about 83 horizontal tracks,
+# before Metal5, and the channel needs about 20 um of rows for its capture
+# registers and hold cells. The north band takes the rest of the height, so
+# that the column stands on the core's south edge: a pocket under bank 2,
+# whose pins face north, would have no pin access.
 export COLUMN_FRACTION = 0.32
 export NORTH_BAND = 245.0
 export CHANNEL = 110.0
 export LOWER_CHANNEL = 80.0
 export BACK_GAP = 40.0
 
-# Spares take about 2% of the placed cell area.
+# Spares take about 2% of the placed cell area that the part is expected to
+# reach with the clock tree and repair.
 export SPARE_AREA_BASIS = 430000
