@@ -53,6 +53,10 @@
       "tb/dmt_encoder_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "DUT_MODULE": "dmt_encoder",
+      "DUT_LANES": "4"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -60,9 +64,9 @@
       "+test=quarter",
       "+test=idle",
       "+test=ready_gaps+payload_gaps",
-      "+test=order_rewrite+sent_take",
+      "+test=order_rewrite+order_lines+sent_take +verilator+rand+reset+2",
       "+test=first_join+lane_off_skew+line_join+config+lane_rejoin",
-      "+test=desc_errors+revision",
+      "+test=desc_errors+revision +id=444D5445 +revision=00000103",
       "+test=compute_reset+reset_skew",
       "+test=fabric_reset+reset_edges",
       "+test=single_line+odd_tones+symbol_wrap",

@@ -321,6 +321,21 @@ module model_kat;
     check("beat 1 sample 2 line 9 off", data[95:64], 0);
     check("beat 1 sample 3 line 8", data[127:96], {16'd8, 16'(-8)});
 
+    // Check a part of 12 lines: three beats, and lines 12 to 15 sent as zero
+    check("beats of 16 lines", tone_beats(16), 4);
+    check("beats of 12 lines", tone_beats(12), 3);
+    data = beat_data(tone_samples, 16'hFFFF, order_word, 0, 12);
+    check("12 lines beat 0 sample 0 line 15", data[31:0], 0);
+    check("12 lines beat 0 sample 3 line 12", data[127:96], 0);
+    data = beat_data(tone_samples, 16'hFFFF, order_word, 1, 12);
+    check("12 lines beat 1 sample 0 line 11", data[31:0], {16'd11, 16'(-11)});
+    order_word = 64'h7B20_EA98_F654_3D1C;
+    data = beat_data(tone_samples, 16'hFFFF, order_word, 0, 12);
+    check("12 lines position 1 line 1", data[63:32], {16'd1, 16'(-1)});
+    check("12 lines position 2 line 13", data[95:64], 0);
+    data = beat_data(tone_samples, 16'hFFFF, order_word, 0);
+    check("16 lines position 2 line 13", data[95:64], {16'd13, 16'(-13)});
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "model_kat: %0d checks failed", failed);
