@@ -407,3 +407,87 @@ the timing, routing and equivalence of a change made in metal alone.
      - Each cluster holds two unconnected diodes, and the patch keeps its
        new wires short.
      - sign-off ``antenna``, release 1.3
+
+The 12-line part
+----------------
+
+The plan of the 12-line part was reviewed against the requirements and the
+released 16-line design before its RTL was changed (D1, D2). Its
+specification and floorplan were then read by a reviewer who had no part in
+them, before the full flow, with the trial placements and the first routed
+trial at hand (D3 to D6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The order table is not reset and its words are not checked. A word
+       with line 13 at position 2 makes the reader take a sample from bank
+       3, which the 12-line part lacks, so ``pc_data`` is unknown in
+       simulation and undefined in silicon, and about a quarter of the
+       fields of an unwritten word do this.
+     - high
+     - Positions 12 to 15 are not built. A field at positions 0 to 11 that
+       names a line 12 to 15 is never written and never active, so it is
+       sent as a zero sample with the field's value on ``pc_line``.
+     - ``order_lines`` (a word with lines 12 to 15, and a word never
+       written with the SRAM's contents random), on RTL and netlists
+   * - D2
+     - A read-only lanes field added to the shared RTL would change the
+       16-line part's register map, which must stay release 1.3's bit for
+       bit, and ``REVISION`` values mean different functions on the two
+       parts.
+     - medium
+     - ``ID`` reads 0x444D_3132 on the 12-line part. Each part's top sets
+       ``LANES``, ``ID`` and ``REVISION``, and the interface lists which
+       ``REVISION`` values carry which function on each part.
+     - ``desc_errors+revision`` with the expected values from the design
+       files, and ``make check-release-source`` (the 16-line sources
+       proved equal to release 1.3's)
+   * - D3
+     - The north band's spare flops were all on ``fabric_clk``, but at
+       245.6 um across the whole width the band also holds lane 0 and the
+       order table's capture register. On the trial placement 393 ``clk``
+       registers were more than 233 um from a ``clk`` spare flop, the
+       worst 519 um.
+     - medium
+     - Each north cluster takes one spare flop on each clock, behind a
+       spare gate of its own. The spare step now fails unless every
+       register has a spare flop of its own clock within the reach.
+     - the flow's spare step at placement (farthest register 206 um)
+   * - D4
+     - The read side spread into the channels and the north band. On the
+       routed trial 67 of the output register's flops were more than
+       50 um from the east edge, ``pc_tone`` [6] stood in the upper
+       channel 293 um from its pin, and the stall register about 1 mm from
+       ``pc_ready``. These were the two worst setup endpoints.
+     - medium
+     - After global placement every output register flop is set down on
+       the free sites nearest to its pin, and the stall register beside
+       ``pc_ready`` (``flow/port_place.tcl``). A placement region around
+       the read side's registers was tried and dropped: the placers kept
+       every cell outside the region's group out of it, and flat synthesis
+       leaves the read side's logic without a unit name, so 4,300 cells
+       were pushed west of the column.
+     - run 33 placement; sign-off ``timing``
+   * - D5
+     - The lower channel's height was justified by 83 nets against 85
+       Metal3 tracks, and the same rule gives the upper channel 122 tracks
+       for 179 nets, so it would not justify 112 um either.
+     - low
+     - Both channels are derived from Metal3 and Metal5 at the global
+       router's reserve against the crossings measured on the routed
+       trial: 100 nets on 232 tracks and 179 on 329.
+     - the specification, run 33's global route (no overflow)
+   * - D6
+     - The specification cited a section of placed cells that did not
+       exist.
+     - low
+     - The section was written from the signed-off layout.
+     - the specification

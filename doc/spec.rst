@@ -515,6 +515,71 @@ The latencies are those of the 16-line part. The block latency is built up
 as in `Latency`_, 8 cycles, and the lane latency is 7, against the limit of
 9 for each.
 
+Floorplan at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL of the 12-line part synthesizes to 19,816 cells, against
+26,816 for the 16-line part, and places 22,129 cells of 399,135
+um\ :sup:`2` before the clock tree. Scaled from the 16-line part by its
+placed count, that gives about 26,000 cells once the tree, repair and hold
+cells are in, a little above the plan's estimate of about 25,000. The
+count of the signed-off layout is in `Placed cells at three lanes`_.
+
+The macros take 339,289 um\ :sup:`2`: three banks and the order table. At 54%
+utilization by cells and macros together the core needs 1,367,452
+um\ :sup:`2`. The nearest 1.5:1 rectangle on whole rows and Metal2 tracks is
+1,434.24 x 956.34 um (253 rows), at 53.8%, and the die is 1,464.96 x 986.58
+um (1,445,301 um\ :sup:`2`).
+
+The column keeps the 16-line plan without bank 3. From south to north:
+
+==============  ===========  =======================================  ===========
+Macro           Orientation  Pins face                                Lower edge
+==============  ===========  =======================================  ===========
+Bank 2          mirrored     north, into the lower channel            15.12 um
+Bank 1          mirrored     north, into the upper channel            234.36 um
+Bank 0          as drawn     south, into the upper channel            483.84 um
+Order table     mirrored     north, into the control band             661.50 um
+==============  ===========  =======================================  ===========
+
+The sizes are derived from the part's own placement, not copied:
+
+* The column's west edge is at 0.32 of the core width (x = 474.24 um). The
+  trial placements put 196,000 um\ :sup:`2` of cells west of the column,
+  nearly all of it the three lanes, and 69,000 um\ :sup:`2` east of it,
+  mostly the read side. At 0.32 the two sides are filled to 45% and 38%.
+  At 0.27, as first tried, they were 44% and 31%, with the south-east
+  corner empty.
+* The lower channel serves bank 2 alone, 82 um high, and the upper channel
+  stays 112 um. Horizontal wires cross a channel on Metal3 and Metal5, both
+  on a 0.42 um track pitch, of which global routing keeps 50% of Metal3 and
+  15% of Metal5 in reserve. Between the keep-outs the lower channel is 72
+  um high, which gives 86 Metal3 and 146 Metal5 tracks, and the routed
+  trial had 100 nets crossing it, 43% of the tracks. The upper channel's
+  102 um give 122 and 207 tracks, for 179 crossing nets, 54%. The lower
+  channel's cells, bank 2's 32 capture registers in one row, the write
+  registers and hold cells of its inputs and their tie cells, need far
+  less than its 19 rows.
+* The north band takes the rest of the height, 245.6 um, so that the column
+  stands on the core's south edge. A pocket under bank 2, whose pins face
+  north, would have no pin access, and nothing crosses the column below
+  Metal5. The band holds the control registers, the order table's capture
+  register and about 63,000 um\ :sup:`2` of cells in all at placement, 33%
+  of its area.
+
+Lanes 0 and 1 take their ``fr_*`` pins at the upper channel, lane 0 above
+its centre and lane 1 below, and lane 2 below the lower channel's centre,
+beside bank 2.
+
+Every register that captures a macro's read data is set down on the free
+site nearest to its read-data pin after global placement and fixed there,
+160 registers in all, the farthest 27 um from its pin
+(``flow/capture_place.tcl``). The macros' clock-to-output leaves under 1 ns
+of the period for that wire and the clock skew, and in the trial placement
+without this step the placer had put the bank capture registers towards the
+channel's east end, where the worst bank read path kept 0.544 ns. With the
+registers at the pins it keeps 1.060 ns at placement.
+
 Power at three lanes
 ~~~~~~~~~~~~~~~~~~~~
 

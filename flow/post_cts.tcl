@@ -92,6 +92,22 @@ foreach pin $early_pins {
 }
 puts "Early branch: [llength $early_pins] sinks from clk_early_branch at ([format %.1f $centre_x], [format %.1f $centre_y])"
 
+# Drive the wire from the pin to the tree's root from a buffer at the pin.
+# The root stands at the centre of the sinks, some 500 um from the pin, and
+# with the port driving that wire (0.24 pF) the pin and the root took
+# 0.67 ns at the slow corner, with a 0.38 ns edge at the root.
+set main_trunk [odb::dbNet_create $block clk_main_trunk]
+$main_trunk setSigType CLOCK
+set early_root [$block findInst clk_early_root]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getInst] ne $early_root} {
+    $iterm disconnect
+    $iterm connect $main_trunk
+  }
+}
+add_clock_buffer clk_main_root sg13g2_buf_16 $clock_net $main_trunk [expr {$clock_x + 20.0}] [expr {$clock_y - 30.0}]
+puts "Main trunk: clk_main_root at the clk pin drives [expr {[llength [$main_trunk getITerms]] - 1}] loads"
+
 # Rebuild the tree under each clock gate of the output register as one
 # root buffer and leaf buffers of at most eight flops each, grouped along
 # the east edge. The tree builder gave these three levels, which the

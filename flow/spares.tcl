@@ -288,28 +288,66 @@ set power [$block findNet VDD]
 set ground [$block findNet VSS]
 puts "Spares: SCE on [$scan_enable getName], gates on [$compute_clock getName] and [$fabric_clock getName]"
 
+# Return the clock port that drives a register's clock pin, through the
+# clock gates and buffers above it.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [expr {[[$driver getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+# Collect the registers with the clock that drives each.
+set registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$master getName] eq "sg13g2_slgcp_1" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend registers [list [$box xMin] [$box yMin] [clock_domain $inst] [$inst getName]]
+}
+
 # build and place each cluster
 set spares {}
 set centres {}
 dict for {region box} $regions {
   lassign $box x0 y0 x1 y1
   lassign [dict get $grids $region] columns rows
-  if {$region eq "north"} {
-    set clock $fabric_clock
-    set reset $control_reset
-  } else {
-    set clock $compute_clock
-    set reset $compute_reset
-  }
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       set cluster spare_${region}_[expr {$row * $columns + $column}]
       set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}]
       set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
 
+      # The north band holds the fabric_clk registers among clk ones, so
+      # its clusters take one flop on each clock, each behind a gate of its
+      # own.
+      set flop_row $high_row
+      if {$region eq "north"} {
+        set flop_row {flop0 sg13g2_sdfrbp_1 gate0 sg13g2_slgcp_1 gate1 sg13g2_slgcp_1 flop1 sg13g2_sdfrbp_1}
+      }
+
       # create the cells on their supplies
       set cells {}
-      foreach {kind master_name} [concat $low_row $high_row] {
+      foreach {kind master_name} [concat $low_row $flop_row] {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] ${cluster}_$kind]
         dict set cells $kind $inst
         [$inst findITerm VDD] connect $power
@@ -333,49 +371,102 @@ dict for {region box} $regions {
       # output of a clock gate whose enable is a constant 0 at 0, whatever
       # its test pin does, so a tied enable would leave the flops and their
       # shift paths untimed.
-      set gated [odb::dbNet_create $block ${cluster}_gclk]
-      set gate [dict get $cells gate0]
-      [$gate findITerm CLK] connect $clock
-      [$gate findITerm GATE] connect $scan_enable
-      [$gate findITerm SCE] connect $scan_enable
-      [$gate findITerm GCLK] connect $gated
-      foreach kind {flop0 flop1} {
+      set domains {}
+      foreach {kind gate_kind} {flop0 gate0 flop1 gate1} {
+        if {![dict exists $cells $gate_kind]} {
+          set gate_kind gate0
+        }
+        if {$gate_kind eq "gate1"} {
+          lassign [list fabric_clk $fabric_clock $control_reset] domain clock reset
+        } else {
+          lassign [list clk $compute_clock $compute_reset] domain clock reset
+        }
+        set gate [dict get $cells $gate_kind]
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+          set gated [odb::dbNet_create $block ${cluster}_${gate_kind}_gclk]
+          [$gate findITerm CLK] connect $clock
+          [$gate findITerm GATE] connect $scan_enable
+          [$gate findITerm SCE] connect $scan_enable
+          [$gate findITerm GCLK] connect $gated
+        }
         set flop [dict get $cells $kind]
         [$flop findITerm CLK] connect $gated
         [$flop findITerm SCE] connect $scan_enable
         [$flop findITerm RESET_B] connect [nearest_net $reset $x $y]
+        lappend domains $domain
       }
 
       # Fix the combinational row and set the flop row down beside it. The
       # flops and the gate stay movable, since the tree builder and the
       # chain stitching must connect their pins, and repair may size them.
       set low_cells [lmap {kind master_name} $low_row {dict get $cells $kind}]
-      set high_cells [lmap {kind master_name} $high_row {dict get $cells $kind}]
+      set high_cells [lmap {kind master_name} $flop_row {dict get $cells $kind}]
       lassign [place_run $low_cells $x $y FIRM] run_x run_y
       set row_height [[[dict get $cells tie0] getMaster] getHeight]
       place_run $high_cells $x [expr {$run_y + $row_height + $row_height / 2}] PLACED
       foreach inst $low_cells {
         $inst setDoNotTouch 1
       }
-      dict set centres $cluster [list $x $y $region [$clock getName]]
+      dict set centres $cluster [list $x $y $region [lsort -unique $domains]]
     }
   }
 }
+set spare_area 0.0
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($unit * $unit)}]
+}
 puts [format "Spares: %d cells in %d clusters, %.0f um2 (%.2f%% of the part's %.0f um2)" \
-  [llength $spares] [dict size $centres] [expr {[dict size $centres] * $cluster_area}] [expr {100.0 * [dict size $centres] * $cluster_area / $::env(SPARE_AREA_BASIS)}] $::env(SPARE_AREA_BASIS)]
+  [llength $spares] [dict size $centres] $spare_area [expr {100.0 * $spare_area / $::env(SPARE_AREA_BASIS)}] $::env(SPARE_AREA_BASIS)]
 dict for {region grid} $grids {
   lassign $grid columns rows
-  set clock [expr {$region eq "north" ? "fabric_clk" : "clk"}]
-  puts "Spares: $region [expr {$columns * $rows}] clusters ($columns x $rows), [expr {2 * $columns * $rows}] flops on $clock"
+  set clocks {}
+  dict for {cluster centre} $centres {
+    if {[lindex $centre 2] eq $region} {
+      foreach clock [lindex $centre 3] {
+        dict incr clocks $clock [expr {2 / [llength [lindex $centre 3]]}]
+      }
+    }
+  }
+  puts "Spares: $region [expr {$columns * $rows}] clusters ($columns x $rows), flops by clock: $clocks"
+}
+
+# Check that every register has a spare flop of its own clock within the
+# bound, so that a patch needing a register finds one on the right clock.
+set farthest 0
+set farthest_name ""
+foreach register $registers {
+  lassign $register register_x register_y domain name
+  set nearest Inf
+  dict for {cluster centre} $centres {
+    lassign $centre x y region clocks
+    if {$domain in $clocks} {
+      set nearest [expr {min($nearest, abs($register_x - $x) + abs($register_y - $y))}]
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name "$name on $domain"
+  }
+}
+puts [format "Spares: farthest register %.0f um from a spare flop of its clock (%s)" [expr {$farthest / double($unit)}] $farthest_name]
+if {$farthest > $bound * $unit} {
+  error "spares: $farthest_name lies farther than [format %.0f $bound] um from every spare flop of its clock"
 }
 
 # Check that every logic cell has a cluster within the bound. A buffer
-# that timing-driven placement left over a macro is not legal yet and is
-# judged after detailed placement (check_placement.tcl).
+# that timing-driven placement left over a macro or a hard blockage is not
+# legal yet and is judged after detailed placement (check_placement.tcl).
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend macro_boxes [$blockage getBBox]
   }
 }
 set farthest 0

@@ -9,9 +9,10 @@ set max_fanout $::env(TIE_MAX_FANOUT)
 set max_distance [expr {round($::env(TIE_MAX_DISTANCE) * $unit)}]
 set tie_masters {sg13g2_tiehi hi sg13g2_tielo lo}
 
-# Groups are formed 10 um inside the distance bound, because legalization
-# still moves the tie cell and its loads after this step.
-set group_distance [expr {$max_distance - round(10.0 * $unit)}]
+# Groups are formed 20 um inside the distance bound, because legalization
+# still moves the tie cell and its loads after this step. In the crowded
+# rows beside the order table's pins it moved a tie cell 11.3 um.
+set group_distance [expr {$max_distance - round(20.0 * $unit)}]
 
 # Find the macros and hard placement blockages, grown by the rows cut
 # around the macros. A tie cell set down in one would be legalized to its

@@ -13,13 +13,13 @@ export DIE_AREA = 0 0 1464.96 986.58
 # placements put 196,000 um2 of cells west of the column, mostly the lanes,
 # and 69,000 um2 east of it, mostly the read side. At 0.32 of the width
 # the two sides are filled to 45% and 38%, against 44% and 31% at 0.27.
-# The lower channel carries lane 2's write bus (42 nets), bank 2's read
-# data (32) and read address and enable (9). With half of Metal3 held in
-# reserve its 70 um between the keep-outs give about 83 horizontal tracks,
-# before Metal5, and the channel needs about 20 um of rows for its capture
-# registers and hold cells. The north band takes the rest of the height, so
-# that the column stands on the core's south edge: a pocket under bank 2,
-# whose pins face north, would have no pin access.
+# Channel wires cross on Metal3 and Metal5 (0.42 um tracks, 50% and 15%
+# held in reserve). The lower channel's 72 um between the keep-outs give
+# 86 and 146 tracks for the 100 nets that cross it in the routed trial, the
+# upper channel's 102 um 122 and 207 tracks for 179 nets. The north band
+# takes the rest of the height, so that the column stands on the core's
+# south edge: a pocket under bank 2, whose pins face north, would have no
+# pin access.
 export COLUMN_FRACTION = 0.32
 export NORTH_BAND = 245.0
 export CHANNEL = 110.0
