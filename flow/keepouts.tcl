@@ -55,4 +55,3 @@ for {set index 1} {$index < [llength $spans]} {incr index} {
   create_blockage -region [list [expr {$column_x - 10.0}] $below_top [expr {min($below_east, $above_east) + 10.0}] $above_bottom]
   puts "Placement blockage over the back-to-back gap from y [format %.1f $below_top] to [format %.1f $above_bottom]"
 }
-
