@@ -179,7 +179,9 @@ release-1.2:
 	$(MAKE) --no-print-directory check-release-1.2
 
 # Build release 1.3: release 1.2 rebuilt inside its tree, then the
-# metal-only change, as that commit's own make targets do it.
+# metal-only change, as that commit's own make targets do it. The tree is
+# no repository, so its own git archive of release 1.2 reads this one's.
+release-1.3: export GIT_DIR := $(CURDIR)/.git
 release-1.3:
 	test -n "$(RELEASE_1_3)" || { echo "release-1.3: eco/release_1_3.commit is missing"; exit 1; }
 	rm -rf $(RELEASE_1_3_TREE)

@@ -79,7 +79,7 @@ proc cell_kind {inst} {
   if {[regexp {^(clkbuf|clkload|delaybuf)_?[0-9]} $name] || [string match clkbuf_* $name]} {
     return clock_tree
   }
-  if {[regexp {^(clk_early_(root|branch)|clk_port_tree_[0-9]+_(root|buffer_[0-9]+)|fabric_clk_delay_buffer_[0-9]+|port_clock_delay_buffer_[0-9]+_[0-9]+|port_clock_delay_[0-9]+)$} $name]} {
+  if {[regexp {^(clk_early_(root|branch)|clk_main_root|clk_port_tree_[0-9]+_(root|buffer_[0-9]+)|fabric_clk_delay_buffer_[0-9]+|port_clock_delay_buffer_[0-9]+_[0-9]+|port_clock_delay_[0-9]+)$} $name]} {
     return clock_adjust
   }
   if {[regexp {_u_sram_[AB]_CLK_delay$} $name]} {
