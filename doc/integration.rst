@@ -301,7 +301,8 @@ Release 1.3 patch
 
 Release 1.3 uses 12 of the 770 spare cells, in three clusters of the north
 band, and re-pins two existing gates. The patch is
-``eco/meco_connections.tcl``.
+``eco/meco_connections.tcl`` of commit 0b480c4, written by that commit's
+``eco/write_connections.py``.
 
 =======================  ============  ====  =========  ==========================================
 Kind                     Cell          Used  Remaining  Use in release 1.3
@@ -392,6 +393,100 @@ Ports           Arcs   Worst difference, slow (ps)      Worst difference,
 Setup and hold arcs agree to within 0.01 ps. The differences are all in
 clock to output, where the model adds the port's load to the output driver
 as a lumped capacitance.
+
+The 12-line part
+----------------
+
+``dmt_encoder_l12`` is delivered the same way as a hard block of 1,464.96 x
+986.58 um with four SRAM macros inside. Everything above holds for it
+except what this section gives. Its figures are those of run 35 (commit
+3a0edc2), the layout of its release 1.0.
+
+Pins of the 12-line part
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  =====  ======  ====================
+Ports                      Edge   Layer   Position (um)
+=========================  =====  ======  ====================
+``fr_*`` of lane 0         west   Metal3  y 429.7 to 595.6
+``fr_*`` of lane 1         west   Metal3  y 259.6 to 425.5
+``fr_*`` of lane 2         west   Metal3  y 25.2 to 191.1
+``pc_*``                   east   Metal3  y 15.1 to 678.7
+Test ports, resets         north  Metal2  x 35.5 to 454.2
+``s_axil_*``, ``irq``      north  Metal2  x 494.2 to 1,238.7
+``fabric_clk``             north  Metal2  x 1,334.2
+``clk``                    north  Metal2  x 1,354.2
+=========================  =====  ======  ====================
+
+Lanes 0 and 1 start next to the upper channel, lane 0 running north and
+lane 1 south. Lane 2 starts next to the lower channel and runs south beside
+bank 2. The precoder bus is in bit order at a pitch of 4.2 um with the
+handshake and tags between its halves, as on the 16-line part.
+
+Power and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+``VDD`` has 28 and ``VSS`` 29 TopMetal1 straps over the core, on the same
+pitch as the 16-line part's. The IR check feeds each rail only where a
+TopMetal2 grid of 10 um straps every 100.8 um per net, the lowest ``VDD``
+strap at y = 75.6 um, crosses the straps: 252 points on ``VDD`` and 261 on
+``VSS`` (``signoff/dmt_encoder_l12.feed.toml``). With that feed the block's
+worst drop is 0.074% (0.885 mV), inside the 0.5% kept for the block. If
+your 12-port card's grid has another pitch or offset, run ``make chip-feed
+PART=dmt_encoder_l12`` with ``PITCH`` and ``OFFSET`` set and run the IR check
+again.
+
+Clocks of the 12-line part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ==================  ==================
+Clock pins                                 Slow (ns)           Fast (ns)
+=========================================  ==================  ==================
+``clk``, all registers                     0.37, 2.77, 3.76    0.16, 1.14, 1.46
+``clk``, precoder output register          0.37 to 0.96        0.16 to 0.41
+``clk``, SRAMs                             2.24 to 2.51        0.93 to 1.06
+``fabric_clk``, registers                  2.58, 2.82, 2.93    1.05, 1.14, 1.18
+=========================================  ==================  ==================
+
+The ``fabric_clk`` mean lies 0.043 ns after the ``clk`` mean at the slow
+corner and 0.003 ns before it at the fast one. Port registers lie within
+0.25 ns of their clock's mean.
+
+Port timing, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets and the resets are those of the 16-line part. The scan
+ports are the same eight chains, of 463 or 464 registers, the spare flops
+included, with four lock-up latches.
+
+Spare cells of the 12-line part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ========  ============  ============================  ===================
+Region      Clusters  Grid          Spare flops (clock)           Flop reset
+==========  ========  ============  ============================  ===================
+West        8         2 x 4         16 (``clk``)                  compute
+East        5         1 x 5         10 (``clk``)                  compute
+North band  8         8 x 1         8 (``clk``), 8                compute, control
+                                    (``fabric_clk``)
+Channel 0   3         3 x 1         6 (``clk``)                   compute
+Channel 1   2         2 x 1         4 (``clk``)                   compute
+All         26                      52
+==========  ========  ============  ============================  ===================
+
+Each north-band cluster has one spare gate for each clock, so that a change
+in the band finds a spare flop on either clock. The 580 spare cells take
+8,927 um\ :sup:`2`, 2.1% of the placed cell area. Every register has a spare
+flop of its own clock within 206 um, and every logic cell a spare cell
+within 186 um, against the 233 um that a spare gate's wire may run.
+
+Views of the 12-line part
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views PART=dmt_encoder_l12 VARIANT=eco`` writes the same set of
+views, named ``dmt_encoder_l12.*``, to ``build/views/dmt_encoder_l12``.
+``make check-views`` found all 1,984 port arcs within 3 ps of flat timing at
+both corners, the worst 1.61 ps, on ``pc_tone`` [11].
 
 Open items
 ----------

@@ -489,6 +489,29 @@ Each lane still takes one descriptor a cycle. The three banks' read ports
 give three samples a cycle, which at 140 MHz is 420 million line-tones per
 second, 26% above the need.
 
+Targets at three lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 12-line part is held to the 16-line part's targets, except where the
+line count enters:
+
+=====================================  =======================================
+Target                                 12-line part
+=====================================  =======================================
+Throughput on the precoder bus         at least 333.984 M line-tones/s
+Lane latency, block latency            at most 9 cycles each
+Clocks, uncertainty, OCV, port         as the 16-line part
+budgets, modes
+Idle, quarter-load power               at most 15% and 40% of full load, with
+                                       quarter load lines 0, 4 and 8
+Flops behind clock gates               at least 90%
+Outline                                1.5:1, long edges north and south,
+                                       54% utilization at RTL freeze, die at
+                                       most 1,445,301 um\ :sup:`2`
+Layers, static IR drop                 signals on Metal1 to Metal5, 3% per
+                                       rail
+=====================================  =======================================
+
 Read side at three lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -518,12 +541,11 @@ as in `Latency`_, 8 cycles, and the lane latency is 7, against the limit of
 Floorplan at three lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frozen RTL of the 12-line part synthesizes to 19,816 cells, against
-26,816 for the 16-line part, and places 22,129 cells of 399,135
-um\ :sup:`2` before the clock tree. Scaled from the 16-line part by its
-placed count, that gives about 26,000 cells once the tree, repair and hold
-cells are in, a little above the plan's estimate of about 25,000. The
-count of the signed-off layout is in `Placed cells at three lanes`_.
+The frozen RTL of the 12-line part synthesizes to 19,812 cells, against
+26,811 for the 16-line part, and places 22,129 cells of 399,135
+um\ :sup:`2` before the clock tree. The plan estimated about 25,000 placed
+cells. The routed part has 24,367 (run 35), counted by kind in `Placed cells
+at three lanes`_, so the estimate stands.
 
 The macros take 339,289 um\ :sup:`2`: three banks and the order table. At 54%
 utilization by cells and macros together the core needs 1,367,452
@@ -579,6 +601,90 @@ of the period for that wire and the clock skew, and in the trial placement
 without this step the placer had put the bank capture registers towards the
 channel's east end, where the worst bank read path kept 0.544 ns. With the
 registers at the pins it keeps 1.060 ns at placement.
+
+The spare clusters follow `Spare cells`_, 26 of them for about 2% of the
+expected placed area of 430,000 um\ :sup:`2`. The north band holds
+``fabric_clk`` registers among many ``clk`` ones, so each of its clusters
+has one spare flop on each clock, each behind a spare gate of its own, and
+the flow fails unless every register has a spare flop of its own clock
+within the 233 um reach.
+
+Every output register flop of the precoder bus is set down on the free
+sites nearest to its pin after global placement, and the stall register
+beside ``pc_ready`` (``flow/port_place.tcl``), since the bus leaves only
+2.29 ns from the clock at the pin and ``pc_ready`` arrives 4.64 ns into the
+period.
+
+Clock tree at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree has the 16-line part's structure, and its depth is planned from
+the stages a register's clock passes, with the slow-corner delays that the
+flow's estimate gives after the tree is built (run 33):
+
+=========================================  ==========  =====================
+Stage                                      Delay (ns)  Cells
+=========================================  ==========  =====================
+Pin to the tree's root, through a buffer   0.56        ``sg13g2_buf_16`` at
+at the pin                                             the pin, root buffer
+Trunk to the gates, groups and macros      1.05        five levels of
+                                                       ``sg13g2_buf_4``
+Lane's root clock gate                     0.28        ``sg13g2_slgcp_1``
+Gate's tree to the stage gates             0.52        two buffer levels
+Stage clock gate                           0.33        ``sg13g2_slgcp_1``
+Leaf tree to the registers                 0.52        two buffer levels
+Deepest register, a lane's stage           3.25
+=========================================  ==========  =====================
+
+Registers behind one gate wait one delay cell in its place, and registers
+on no gate two, so that the gated and ungated branches arrive together. The
+core is 11% narrower and 11% lower than the 16-line part's, but the trunk
+keeps its five levels, because the number of sinks sets them, not the
+distance. The saving is in the wires: the mean insertion at the slow corner was
+2.773 ns on the first routed trial, against the 16-line part's 2.96 ns.
+With the port driving the 0.24 pF wire from the pin to the root, pin and
+root took 0.67 ns and gave the root a 0.38 ns edge, so a ``sg13g2_buf_16``
+now drives that wire from the pin. On the signed-off layout the mean is
+2.77 ns and the maximum 3.76 ns, against 3.98 ns without the buffer.
+Routing the tree on Metal4 and Metal5, which have a quarter of Metal2's
+resistance, was also tried and left the mean at 2.774 ns, because the
+buffers' load, not the wires' resistance, sets the delay, so the tree
+routes on every signal layer. The insertion of the signed-off layout is given in
+Chertan-DMTE integration.
+
+Placed cells at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed block of run 35 places 24,367 standard cells (434,549
+um\ :sup:`2`), fill not counted:
+
+=========================================  ======  ============
+Kind                                       Cells   Area (um2)
+=========================================  ======  ============
+Logic: flops (all scan flops)              3,653   231,991
+Logic: clock gates                         147     4,534
+Logic: combinational                       14,467  129,470
+Repair and port buffers                    2,183   18,164
+Clock tree, with the gates' own trees      1,075   16,608
+Hold delay cells                           923     15,072
+Scan only (``scan_en``, ports, latches)    665     4,991
+Spare cells                                580     8,927
+Tie cells                                  618     4,485
+Antenna diodes                             56      305
+Placed cells                               24,367  434,549
+=========================================  ======  ============
+
+Hold cells at the bank inputs are derived from the clock tree. A bank's
+write pins ask up to 0.45 ns of hold after its clock at the fast corner and
+up to 1.04 ns at the slow one. The lane's bank write registers hang on
+their stage gates, so they are clocked 0.12 to 0.27 ns after the bank's
+clock pin at the fast corner and 0.40 to 0.75 ns after it at the slow one,
+and their clock to output is about 0.15 and 0.42 ns. Each write pin
+therefore lacks up to about 0.2 ns at either corner, about one delay cell,
+which sits inside the pin's negative setup. With the flow's 0.15 ns hold
+margin the repair put 173 delay cells on the 120 write pins of the three
+banks (160 on data, 13 on address) and 5 on the shared read address, and
+the write pins keep 0.087 to 0.46 ns of hold at the fast corner.
 
 Power at three lanes
 ~~~~~~~~~~~~~~~~~~~~

@@ -26,3 +26,7 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 28-release-1-2,2026-12-20,dac5c69,make signoff (whole run; eco variant; SIGNOFF PASS),0.369,0.000,0.077,0,0,565512,32475
 30-fanout-miss,2026-12-20,54f70c3,make signoff (whole run; meco variant on rebuilt release 1.2; SIGNOFF FAIL electrical),0.369,0.000,0.077,0,0,565512,32475
 31-release-1-3,2026-12-20,0b480c4,make signoff (whole run; meco variant on rebuilt release 1.2; SIGNOFF PASS),0.369,0.000,0.077,0,0,565512,32475
+32-l12-floorplan,2026-12-21,worktree,detailed placement (12-line part; trial cores and the freeze core; one routed trial),0.208,0.000,-0.292,0,,399135,22129
+33-l12-clock-and-pins,2026-12-21,worktree,routed (12-line part; clock trials and review fixes),0.170,0.000,0.042,0,0,434549,24367
+34-l12-first-signoff,2026-12-21,d218589,make signoff (12-line part; eco variant; SIGNOFF PASS; cell breakdown failed),0.170,0.000,0.042,0,0,434549,24367
+35-l12-release-1-0,2026-12-21,3a0edc2,make signoff (12-line part; eco variant; SIGNOFF PASS),0.170,0.000,0.042,0,0,434549,24367

@@ -35,3 +35,21 @@ dmt_encoder-meco,setup_slack_ns,0.369158
 dmt_encoder-meco,synth_cells,26897
 dmt_encoder-meco,timed_endpoints,21495
 dmt_encoder-meco,wire_length_um,1.75938e+06
+dmt_encoder_l12,bench_block_latency_cycles,8
+dmt_encoder_l12,bench_lane_latency_cycles,7
+dmt_encoder_l12,bench_mtones_per_s,404.9
+dmt_encoder_l12,bench_traffic_end_ns,221216
+dmt_encoder_l12,bench_traffic_start_ns,13284.1
+dmt_encoder_l12,cell_area_um2,434549
+dmt_encoder_l12,core_area_um2,1.37162e+06
+dmt_encoder_l12,die_area_um2,1.4453e+06
+dmt_encoder_l12,excepted_endpoints,1322
+dmt_encoder_l12,exceptions,10
+dmt_encoder_l12,hold_slack_ns,0.041796
+dmt_encoder_l12,max_delays_ns,82.852
+dmt_encoder_l12,period_ns,7.142
+dmt_encoder_l12,power_mw,48.5572
+dmt_encoder_l12,setup_slack_ns,0.169984
+dmt_encoder_l12,synth_cells,19812
+dmt_encoder_l12,timed_endpoints,17002
+dmt_encoder_l12,wire_length_um,1.35883e+06
