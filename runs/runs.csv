@@ -30,3 +30,4 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 33-l12-clock-and-pins,2026-12-21,worktree,routed (12-line part; clock trials and review fixes),0.170,0.000,0.042,0,0,434549,24367
 34-l12-first-signoff,2026-12-21,d218589,make signoff (12-line part; eco variant; SIGNOFF PASS; cell breakdown failed),0.170,0.000,0.042,0,0,434549,24367
 35-l12-release-1-0,2026-12-21,3a0edc2,make signoff (12-line part; eco variant; SIGNOFF PASS),0.170,0.000,0.042,0,0,434549,24367
+36-l16-releases-rebuilt,2026-12-21,95f6cc8,make release-1.2 and release-1.3 (GDS digests equal) and signoff of the 16-line sources on release 1.3 (SIGNOFF PASS),0.369,0.000,0.077,0,0,565512,32475

@@ -7,16 +7,16 @@ dmt_encoder,bench_traffic_start_ns,13212.7
 dmt_encoder,cell_area_um2,565512
 dmt_encoder,core_area_um2,1.74057e+06
 dmt_encoder,die_area_um2,1.82345e+06
-dmt_encoder,excepted_endpoints,1542
+dmt_encoder,excepted_endpoints,1548
 dmt_encoder,exceptions,10
-dmt_encoder,hold_slack_ns,0.07733
+dmt_encoder,hold_slack_ns,0.077322
 dmt_encoder,max_delays_ns,82.852
 dmt_encoder,period_ns,7.142
-dmt_encoder,power_mw,65.1742
-dmt_encoder,setup_slack_ns,0.369418
-dmt_encoder,synth_cells,26811
-dmt_encoder,timed_endpoints,21478
-dmt_encoder,wire_length_um,1.75746e+06
+dmt_encoder,power_mw,65.1912
+dmt_encoder,setup_slack_ns,0.369158
+dmt_encoder,synth_cells,26897
+dmt_encoder,timed_endpoints,21495
+dmt_encoder,wire_length_um,1.75938e+06
 dmt_encoder-meco,bench_block_latency_cycles,8
 dmt_encoder-meco,bench_lane_latency_cycles,7
 dmt_encoder-meco,bench_mtones_per_s,539.8

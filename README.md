@@ -54,7 +54,10 @@ its figures below are unchanged. The sources here carry release 1.3's
 function for the 16-line part. In run 35, `make check-release-source`
 proved the 16-line top sequentially equivalent to release 1.3's RTL
 (release 1.2's sources with `eco/release_1_3.patch`) with Yosys:
-`Equivalence successfully proven`, 15,528 `$equiv` cells. The bench,
+`Equivalence successfully proven`, 15,528 `$equiv` cells. In run 36,
+`signoff run signoff/dmt_encoder.toml`, which judges these sources against
+release 1.3's layout as `make release-1.3` rebuilt it, gave SIGNOFF PASS
+with 30 checks passed, `rtl`, `gatesim` and `frozen` among them. The bench,
 coverage and mutants of both parts run in CI.
 
 ### 12-line part against its targets
@@ -129,8 +132,12 @@ row with its cause; it is empty.
   maximum from 3.98 to 3.76 ns. The specification gives the tree stage by
   stage.
 - Releases 1.2 and 1.3 of the 16-line part are rebuilt by `make
-  release-1.2` and `make release-1.3` from their own commits and held to
-  their recorded GDS digests.
+  release-1.2` and `make release-1.3` from their own commits (release 1.3
+  with release 1.2 rebuilt inside it), and every GDS digest equals its
+  record (`check-release-1.2: GDS digest equals release 1.2's`,
+  `check-release-1.3: GDS digest equals release 1.3's`, run 36).
+- CI (`.ci/run`) in a fresh clone with an empty HOME: 7 passed, 0 failed,
+  in 7 minutes 21 seconds (commit 95f6cc8).
 
 ### Open
 
