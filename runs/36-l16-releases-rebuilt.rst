@@ -63,3 +63,8 @@ The second run gave::
 So the 16-line sources here pass every sign-off check against release 1.3's
 netlist and layout, beside the RTL-to-RTL proof of ``make
 check-release-source`` in run 35.
+
+``signoff run signoff/dmt_encoder.toml --release`` on the same builds then
+gave::
+
+    SIGNOFF PASS dmt_encoder: 31 passed; not applicable: rebuilt, levels, faults

@@ -57,7 +57,8 @@ proved the 16-line top sequentially equivalent to release 1.3's RTL
 `Equivalence successfully proven`, 15,528 `$equiv` cells. In run 36,
 `signoff run signoff/dmt_encoder.toml`, which judges these sources against
 release 1.3's layout as `make release-1.3` rebuilt it, gave SIGNOFF PASS
-with 30 checks passed, `rtl`, `gatesim` and `frozen` among them. The bench,
+with 30 checks passed, `rtl`, `gatesim` and `frozen` among them, and
+`--release` SIGNOFF PASS with 31. The bench,
 coverage and mutants of both parts run in CI.
 
 ### 12-line part against its targets
