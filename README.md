@@ -184,7 +184,7 @@ row with its cause; it is empty.
 
 | Part and release | How to rebuild it |
 |---|---|
-| `dmt_encoder_l12` 1.0 | Check out 3a0edc2 and run `make signoff` (the flow to the repaired layout, views, `signoff` with `--record` and every project check) |
+| `dmt_encoder_l12` 1.0 | Check out 3a0edc2 and run `make signoff` (the flow to the repaired layout, views, `signoff` with `--record` and every project check). Its GDS digest, with the stream's dates zeroed, is in `eco/dmt_encoder_l12_release_1_0.gds.sha256` (`e172b85d...ecca3243`) |
 | `dmt_encoder` 1.3 | `make release-1.3` here: a tree of commit 0b480c4 in `build/release-1.3`, release 1.2 rebuilt inside it, the metal-only change, and the GDS held to `eco/release_1_3.gds.sha256`. Its sign-off is that commit's `make signoff` |
 | `dmt_encoder` 1.2 | `make release-1.2` here: a tree of commit dac5c69 in `build/release-1.2`, built to its repaired GDS and held to `eco/release_1_2.gds.sha256`. Its sign-off is that commit's `make signoff` |
 | `dmt_encoder` 1.0, 1.1 | Check out 799ad0e or 6d6d492 and run `make signoff` |
