@@ -193,6 +193,30 @@ release-1.3:
 	$(MAKE) --no-print-directory -C $(RELEASE_1_3_TREE) meco NUM_CORES=$(RELEASE_CORES)
 	$(MAKE) --no-print-directory check-release-1.3
 
+# Release 1.0 of the 12-line part, rebuilt from its commit as the 16-line
+# releases are, since the 160 MHz grade changed the shared flow scripts.
+RELEASE_L12_1_0 := $(shell cat eco/dmt_encoder_l12_release_1_0.commit 2>/dev/null)
+RELEASE_L12_1_0_TREE := $(CURDIR)/build/release-l12-1.0
+RELEASE_L12_1_0_GDS := $(RELEASE_L12_1_0_TREE)/build/flow/results/ihp-sg13g2/dmt_encoder_l12/eco/6_final.gds
+
+.PHONY: release-l12-1.0 check-release-l12-1.0
+
+release-l12-1.0:
+	test -n "$(RELEASE_L12_1_0)" || { echo "release-l12-1.0: eco/dmt_encoder_l12_release_1_0.commit is missing"; exit 1; }
+	rm -rf $(RELEASE_L12_1_0_TREE)
+	mkdir -p $(RELEASE_L12_1_0_TREE)
+	git archive $(RELEASE_L12_1_0) | tar -x -C $(RELEASE_L12_1_0_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE_L12_1_0_TREE) place PART=dmt_encoder_l12 NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory -C $(RELEASE_L12_1_0_TREE) final PART=dmt_encoder_l12 NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory -C $(RELEASE_L12_1_0_TREE) eco PART=dmt_encoder_l12 NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory check-release-l12-1.0
+
+check-release-l12-1.0:
+	scripts/gds_digest.py $(RELEASE_L12_1_0_GDS) | tee $(CURDIR)/build/release-l12-1.0.gds.sha256
+	@test "$$(cut -d' ' -f1 build/release-l12-1.0.gds.sha256)" = "$$(cut -d' ' -f1 eco/dmt_encoder_l12_release_1_0.gds.sha256)" \
+	  && echo "check-release-l12-1.0: GDS digest equals the 12-line part's release 1.0" \
+	  || { echo "check-release-l12-1.0: FAIL GDS digest differs from eco/dmt_encoder_l12_release_1_0.gds.sha256"; exit 1; }
+
 # A rebuilt release must be its signed-off layout, byte for byte but for
 # the stream's dates.
 check-release-1.2 check-release-1.3: check-release-%:
@@ -210,23 +234,63 @@ meco-source:
 	patch -d $(MECO_SOURCE) -p1 --no-backup-if-mismatch < eco/release_1_3.patch
 	python3 scripts/relocate_design.py $(MECO_SOURCE)/design.json build/meco/source > build/meco/design.json
 
-# The 16-line part's sources here must be release 1.3's function: prove
-# them sequentially equivalent to release 1.3's RTL.
-check-release-source: meco-source
-	TOP=dmt_encoder GOLD_DESIGN=build/meco/design.json GATE_DESIGN=design.json \
-	  yosys -c scripts/release_equiv.tcl > build/release_equiv.log 2>&1 || { tail -30 build/release_equiv.log; exit 1; }
-	grep -A1 "^release_equiv: PASS\|Equivalence successfully proven" build/release_equiv.log
+# The 12-line part's release 1.0 sources, with their design file
+L12_SOURCE := $(CURDIR)/build/release-l12-source
+l12-source:
+	test -n "$(RELEASE_L12_1_0)" || { echo "l12-source: eco/dmt_encoder_l12_release_1_0.commit is missing"; exit 1; }
+	rm -rf $(L12_SOURCE)
+	mkdir -p $(L12_SOURCE)
+	git archive $(RELEASE_L12_1_0) rtl design_l12.json | tar -x -C $(L12_SOURCE)
+	python3 scripts/relocate_design.py $(L12_SOURCE)/design_l12.json build/release-l12-source > build/release-l12-source.json
 
-# Sign off the 12-line part from an empty build folder: the flow to the
-# repaired routed database, the views, sign-off and the project's own
-# checks, then the proof that the 16-line sources are release 1.3's.
-signoff:
-	rm -rf $(WORK) $(CURDIR)/build/views $(CURDIR)/build/meco
-	$(MAKE) --no-print-directory PART=dmt_encoder_l12 place
-	$(MAKE) --no-print-directory PART=dmt_encoder_l12 final
-	$(MAKE) --no-print-directory PART=dmt_encoder_l12 eco
+# Each 140 MHz part's sources here must be its release's function: prove
+# the 16-line top sequentially equivalent to release 1.3's RTL and the
+# 12-line top to its release 1.0's. Both proofs run before either fails.
+check-release-source: meco-source l12-source
 	status=0; \
-	$(MAKE) --no-print-directory PART=dmt_encoder_l12 VARIANT=eco signoff-checks || status=1; \
+	TOP=dmt_encoder GOLD_DESIGN=build/meco/design.json GATE_DESIGN=design.json \
+	  yosys -c scripts/release_equiv.tcl > build/release_equiv.log 2>&1 || { tail -30 build/release_equiv.log; status=1; }; \
+	grep -A1 "^release_equiv: PASS\|Equivalence successfully proven" build/release_equiv.log || status=1; \
+	TOP=dmt_encoder_l12 GOLD_DESIGN=build/release-l12-source.json GATE_DESIGN=design_l12.json \
+	  yosys -c scripts/release_equiv.tcl > build/release_equiv_l12.log 2>&1 || { tail -30 build/release_equiv_l12.log; status=1; }; \
+	grep -A1 "^release_equiv: PASS\|Equivalence successfully proven" build/release_equiv_l12.log || status=1; \
+	exit $$status
+
+# The grade's pins must be release 1.3's: name, layer and rectangle of
+# every shape, and the outline. eco/release_1_3_pins.txt is written from
+# the abstract of the rebuilt release 1.3 (make release-1.3-pins).
+PINS_TABLE := eco/release_1_3_pins.txt
+PINS_LEF ?= $(VIEWS)/$(PART).lef
+
+.PHONY: release-1.3-pins check-pins check-placed-pins l12-source
+
+release-1.3-pins:
+	mkdir -p build/pins
+	DATABASE=$(RELEASE_1_3_GDS:.gds=.odb) LEF=build/pins/release_1_3.lef openroad -no_init -exit scripts/write_abstract.tcl
+	{ echo "# Generated by make release-1.3-pins (scripts/lef_pins.py) from the abstract of release 1.3's layout. Do not edit."; \
+	  scripts/lef_pins.py build/pins/release_1_3.lef; } > $(PINS_TABLE)
+
+check-pins:
+	scripts/check_pins.sh $(PINS_LEF) $(PINS_TABLE)
+
+# The same comparison on the placed database, as CI runs it
+check-placed-pins:
+	mkdir -p $(REPORTS)
+	DATABASE=$(RESULTS)/3_place.odb LEF=$(REPORTS)/3_place.lef openroad -no_init -exit scripts/write_abstract.tcl > $(LOGS)/3_9_abstract.log 2>&1 || { tail $(LOGS)/3_9_abstract.log; exit 1; }
+	scripts/check_pins.sh $(REPORTS)/3_place.lef $(PINS_TABLE)
+
+# Sign off the 160 MHz grade from an empty build folder: the flow to the
+# repaired routed database, the views, sign-off and the project's own
+# checks, the pin comparison with release 1.3, then the proofs that the
+# 140 MHz parts' sources are their releases'.
+signoff:
+	rm -rf $(WORK) $(CURDIR)/build/views $(CURDIR)/build/meco $(L12_SOURCE)
+	$(MAKE) --no-print-directory PART=dmt_encoder_f160 place
+	$(MAKE) --no-print-directory PART=dmt_encoder_f160 final
+	$(MAKE) --no-print-directory PART=dmt_encoder_f160 eco
+	status=0; \
+	$(MAKE) --no-print-directory PART=dmt_encoder_f160 VARIANT=eco signoff-checks || status=1; \
+	$(MAKE) --no-print-directory PART=dmt_encoder_f160 check-pins || status=1; \
 	$(MAKE) --no-print-directory check-release-source || status=1; \
 	exit $$status
 
@@ -307,3 +371,21 @@ clean-flow:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Four-state reset check of the part's synthesized netlist, as CI runs it
+.PHONY: xcheck-synth
+xcheck-synth:
+	scripts/xcheck.sh $(BASE_RESULTS)/1_2_yosys.v build/xcheck/$(PART)-synth
+
+# Proof that the main_valid mutant without its reset is equivalent from
+# reset in functional mode, and its failure on main_valid stuck at 1
+.PHONY: prove-main-valid
+prove-main-valid:
+	mkdir -p build/main_valid_reset build/main_valid_stuck
+	yosys -c scripts/prove_main_valid_reset.tcl > build/main_valid_reset/proof.log 2>&1 || { tail -30 build/main_valid_reset/proof.log; exit 1; }
+	grep "^prove_main_valid_reset:" build/main_valid_reset/proof.log
+	if MUTANT=stuck_high BUILD_DIR=build/main_valid_stuck yosys -c scripts/prove_main_valid_reset.tcl > build/main_valid_stuck/proof.log 2>&1; then \
+	  echo "prove-main-valid: FAIL the proof passed main_valid stuck at 1"; exit 1; \
+	else \
+	  grep "^prove_main_valid_reset:" build/main_valid_stuck/proof.log | tail -1; echo "prove-main-valid: main_valid stuck at 1 fails the proof, as it must"; \
+	fi

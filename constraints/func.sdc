@@ -1,7 +1,17 @@
 # Functional mode
 
-# compute clock
-create_clock -name clk -period 7.142 [get_ports clk]
+# Compute clock: 7.142 ns, or the period that the part's flow settings and
+# sign-off configuration give as CLOCK_PERIOD (6.25 ns on the 160 MHz grade).
+# Every port budget below is a share of it, rounded up to the picosecond.
+# The flow sources this file inside a procedure, so the period is global.
+set ::clock_period 7.142
+if {[info exists ::env(CLOCK_PERIOD)]} {
+  set ::clock_period $::env(CLOCK_PERIOD)
+}
+proc period_share {share} {
+  return [format %.3f [expr {ceil($share * $::clock_period * 1000.0 - 1e-6) / 1000.0}]]
+}
+create_clock -name clk -period $::clock_period [get_ports clk]
 
 # The fabric clock is made from the compute clock's source outside the block,
 # at half its rate with rising edges aligned. It is declared as derived from
@@ -37,41 +47,41 @@ set_load 0.010 [get_ports {scan_out[*]}]
 source /opt/signoff/sdc.tcl
 
 # precoder bus, against the clock at the block pin
-set_input_delay -clock clk -max 4.643 [get_ports pc_ready]
+set_input_delay -clock clk -max [period_share 0.65] [get_ports pc_ready]
 set_input_delay -clock clk -min 0 [get_ports pc_ready]
-set_output_delay -clock clk -max 4.643 [get_ports {pc_valid pc_data[*] pc_tone[*] pc_line[*] pc_last}]
+set_output_delay -clock clk -max [period_share 0.65] [get_ports {pc_valid pc_data[*] pc_tone[*] pc_line[*] pc_last}]
 set_output_delay -clock clk -min 0 [get_ports {pc_valid pc_data[*] pc_tone[*] pc_line[*] pc_last}]
 
 # framer streams
 set compute_arrival [at_mean_arrival clk]
 set framer_inputs [get_ports {fr_pay_tdata[*] fr_pay_tvalid[*] fr_pay_tlast[*] fr_pay_tuser[*] fr_desc_tdata[*] fr_desc_tvalid[*] fr_desc_tuser[*] fr_desc_tlast[*]}]
 set framer_outputs [get_ports {fr_pay_tready[*] fr_desc_tready[*]}]
-set_input_delay {*}$compute_arrival -max 3.214 $framer_inputs
+set_input_delay {*}$compute_arrival -max [period_share 0.45] $framer_inputs
 set_input_delay {*}$compute_arrival -min 0 $framer_inputs
-set_output_delay {*}$compute_arrival -max 3.214 $framer_outputs
+set_output_delay {*}$compute_arrival -max [period_share 0.45] $framer_outputs
 set_output_delay {*}$compute_arrival -min 0 $framer_outputs
 
 # control port and interrupt
 set fabric_arrival [at_mean_arrival fabric_clk]
 set control_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
-set_input_delay {*}$fabric_arrival -max 7.142 $control_inputs
+set_input_delay {*}$fabric_arrival -max [period_share 1.0] $control_inputs
 set_input_delay {*}$fabric_arrival -min 0 $control_inputs
-set_output_delay {*}$fabric_arrival -max 7.142 $control_outputs
+set_output_delay {*}$fabric_arrival -max [period_share 1.0] $control_outputs
 set_output_delay {*}$fabric_arrival -min 0 $control_outputs
 
 # Test ports. Chain 7 starts on clk registers and ends on fabric_clk ones.
-set_input_delay {*}$compute_arrival -max 3.571 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$compute_arrival -max [period_share 0.5] [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$compute_arrival -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$compute_arrival -max 3.571 [get_ports {scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
+set_output_delay {*}$compute_arrival -max [period_share 0.5] [get_ports {scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
 set_output_delay {*}$compute_arrival -min 0 [get_ports {scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
-set_output_delay {*}$fabric_arrival -max 7.142 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_arrival -max [period_share 1.0] [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[7]}]
 
 # resets
-set_input_delay {*}$compute_arrival -max 3.571 [get_ports rst_n]
+set_input_delay {*}$compute_arrival -max [period_share 0.5] [get_ports rst_n]
 set_input_delay {*}$compute_arrival -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric_arrival -max 7.142 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_arrival -max [period_share 1.0] [get_ports fabric_rst_n]
 set_input_delay {*}$fabric_arrival -min 0 [get_ports fabric_rst_n]
 
 # Bound each asynchronous reset input and drop its hold check. Both enter
@@ -80,7 +90,7 @@ set_input_delay {*}$fabric_arrival -min 0 [get_ports fabric_rst_n]
 # reset's clock, because its input delay counts from the registers' mean
 # clock arrival and the timer adds that arrival to the path even with
 # -ignore_clock_latency.
-set_max_delay 14.284 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [period_share 2.0] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 28.568 -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_max_delay [period_share 4.0] -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]

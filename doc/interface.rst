@@ -361,8 +361,9 @@ is not counted. Release 1.2
 counted a block in the cycle after its last beat was first put on the bus,
 whether or not the precoder had taken it.
 
-``REVISION`` reads 0x0000_0103 in release 1.3 and 0x0000_0102 in release 1.2. Its bits come from tie cells,
-not registers, so no reset changes it.
+``REVISION`` reads 0x0000_0103 in release 1.3 and 0x0000_0102 in release 1.2, and
+0x0000_0180 on the 160 MHz grade. Its bits come from tie cells, not
+registers, so no reset changes it.
 
 ``ERROR`` holds ``BITS`` in [3:0], ``LINE`` in [7:4] and ``COUNT`` in [11:8],
 one bit per lane, ``MISMATCH`` in [12] and ``REPLACED`` in [13]. Writing 1 to
@@ -543,4 +544,6 @@ Part (``ID``)              ``REVISION``  Release  Function
                                                   ``IRQ_ENABLE`` [13]
 12-line (0x444D_3132)      0x0000_0100   1.0      As release 1.3 of the 16-line
                                                   part
+16-line, 160 MHz grade     0x0000_0180   1.0      As release 1.3. Bit 7 set
+(0x444D_5445)                                     marks the 160 MHz grade
 =========================  ============  =======  =============================

@@ -696,3 +696,140 @@ part, at most 15% of full load at idle and 40% at quarter load. The margin
 at quarter load is smaller, because the control registers, the order table's
 port and the trunk of the clock tree do not shrink with the lanes, so the
 read side stays gated per line as described in `Power`_.
+
+The 160 MHz grade
+-----------------
+
+The 160 MHz grade ``dmt_encoder_f160`` is the 16-line part closed at a
+6.25 ns ``clk`` and a 12.5 ns ``fabric_clk``, for a line card whose
+precoder runs from a 160 MHz compute clock. It is the same top,
+``dmt_encoder`` with ``LANES`` = 4, so the chip's instance, the abstract and
+the timing views keep their name. Its function, register map, ``ID``,
+ports, pin positions and outline are those of release 1.3. Only
+``REVISION`` differs, 0x0000_0180, set by the design file's define
+``DMT_GRADE_MHZ`` = 160 through the top's ``GRADE_MHZ`` parameter. Every
+other parameter keeps its default, so the grade's logic is release 1.3's.
+
+At 160 MHz the read side sends 640 million line-tones per second against
+the 445.3 million needed, and each lane takes 160 million descriptors per
+second against 111.3 million. The bench's sustained workload measures
+616.9 million line-tones per second at 6.25 ns.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+=====================================  =======================================
+Target                                 160 MHz grade
+=====================================  =======================================
+Clocks                                 ``clk`` 6.25 ns, ``fabric_clk`` 12.5
+                                       ns, shift 40 ns on both pins
+Uncertainty, OCV, corners              as the 140 MHz parts
+Port budgets                           the same shares of the period:
+                                       ``pc_*`` 65% (4.063 ns) against the
+                                       clock at the pin, ``fr_*`` 45%
+                                       (2.813 ns), ``s_axil_*`` 50% of
+                                       ``fabric_clk`` (6.25 ns)
+Lane latency, block latency            at most 9 cycles each, now of 6.25 ns
+Throughput on the precoder bus         at least 445.312 M line-tones/s
+Idle, quarter-load power               at most 15% and 40% of full load at
+                                       160 MHz, quarter load lines 0, 4, 8
+                                       and 12
+Flops behind clock gates               at least 90%
+Outline and pins                       release 1.3's: die 1,646.4 x 1,107.54
+                                       um, every pin at the same place, layer
+                                       and size
+Utilization at RTL freeze              at most 54% in that outline
+Static IR drop                         0.5% per rail for the block, fed at
+                                       the chip's TopMetal2 crossings
+=====================================  =======================================
+
+No stage was added for the grade. The trial placements closed every
+register path class with the latencies of release 1.3, so the lane latency
+stays 7 cycles and the block latency 8, and the bit extractor's fill level
+and the trellis state keep their single-cycle loops.
+
+Timing budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are at the slow corner with 0.21 ns of setup uncertainty and 5%
+on-chip variation.
+
+==========================  ====================================================
+Path                        Budget
+==========================  ====================================================
+Bank and order-table read   6.25 - 0.21 - 5.4 x 1.05 - setup leaves about
+                            0.2 ns for wire and clock skew, with no logic and
+                            no repair buffer. The capture registers are fixed
+                            at the read pins, and the macro clock pins come
+                            ahead of them in the tree (see `Clock tree of the
+                            grade`_)
+Precoder outputs            6.25 x 0.35 - 0.21 = 1.98 ns from the clock at
+                            the pin for insertion (the early branch, about
+                            1.1 ns), clock to output (0.5 ns) and the port
+                            buffer
+``pc_ready``                arrives 4.063 ns after the clock at the pin and
+                            drives only the output register's enables and the
+                            stall flop, both on the early branch, so setup
+                            has 1.98 ns plus the branch's insertion. Its
+                            minimum input delay is 0 ns, so hold at the fast
+                            corner asks for delay cells equal to the branch's
+                            insertion there, which the slow corner charges to
+                            setup (fault G1)
+Framer streams              6.25 x 0.55 - 0.21 = 3.23 ns into the skid
+                            buffers at the west edge
+AXI4-Lite                   50% of 12.5 ns external, 6.04 ns inside
+``clk`` to ``fabric_clk``   one ``clk`` period, 6.25 ns, both directions
+Lane and read-side logic    one period, 6.04 ns after uncertainty, less the
+                            registers' clock to output and setup
+Macro input hold            as at 140 MHz: up to 1.04 ns at the slow corner
+                            and 0.45 ns at the fast one, made up by the write
+                            registers' later clock and delay cells inside the
+                            pins' negative setup
+==========================  ====================================================
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.3's outline, core, grid and every pin, so the
+chip's floorplan takes either grade's abstract unchanged. ``make
+check-pins`` compares each pin shape of the grade's abstract (name, layer,
+rectangle) and the outline with a table written from release 1.3's abstract
+(``eco/release_1_3_pins.txt``), and CI runs the same comparison on the
+placed database.
+
+The frozen netlist fits the outline. Counted as release 1.3's freeze
+netlist was counted, synthesized logic with its scan flops, scan-only cells
+and tie cells, it takes 489,195 um\ :sup:`2`, which with the macros' 435,556
+um\ :sup:`2` fills 53.1% of the 1,740,572 um\ :sup:`2` core, against 53.1% for
+release 1.2's netlist in the same flow. Synthesis at 6.25 ns adds 503
+um\ :sup:`2` of logic over release 1.2's. With the spare clusters and the
+placement's repair buffers the placed cells take 527,437 um\ :sup:`2`, 55.3%,
+against 55.1% for release 1.2's netlist placed by the same flow. Nothing was
+added to the RTL for the grade, so there was no area to recover.
+
+The sizes are derived from the grade's own trial placements:
+
+* The column's west edge is at 0.33 of the core width (x = 548.2 um).
+  At release 1.3's 0.3 the first trial put 227,000 um\ :sup:`2` of cells
+  west of the column and 153,000 east of it, 51% and 39% of those areas,
+  with the lanes' bit extractors the tightest register paths. At 0.33 the
+  placer filled the wider west side with more of the lanes and the
+  channels' write logic, 249,000 um\ :sup:`2` at 51%, and the east side is
+  42% full, which leaves the read side room for the output register at the
+  east pins.
+* The channels stay 110 um high. The global route of both trials had no
+  overflow, with Metal2 and Metal3 at 44% of their capacity after the
+  router's reserve.
+* The north band holds the control registers and the order table's capture
+  register, 26% of its area at placement.
+
+Every register that captures a macro's read data is fixed on the free site
+nearest to its read-data pin, 192 registers, the farthest 27 um from its
+pin, and the precoder's output register flops and the stall flop are set
+down beside their pins (``flow/capture_place.tcl``,
+``flow/port_place.tcl``). The spare clusters follow `Spare cells`_ with the
+reach of an eighth of 6.25 ns, 196 um instead of 233, which asks for 39
+clusters (13,329 um\ :sup:`2`, 2.5% of the placed cells). Any cluster with a
+``fabric_clk`` register within the reach takes a spare flop on each clock,
+as the north band's clusters do, because the placement pulled one control
+register 229 um from the nearest north cluster.

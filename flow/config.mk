@@ -7,7 +7,9 @@ export BLOCK_ROOT := $(patsubst %/,%,$(dir $(BLOCK_FLOW)))
 export PART ?= dmt_encoder
 include $(BLOCK_FLOW)/parts/$(PART).mk
 
-export DESIGN_NAME = $(PART)
+# The part's top module; results and logs go under the part's name.
+export DESIGN_NAME = $(PART_TOP)
+export DESIGN_NICKNAME = $(PART)
 export PLATFORM = ihp-sg13g2
 export NUM_CORES ?= 8
 
@@ -15,6 +17,7 @@ export NUM_CORES ?= 8
 BLOCK_RTL ?= $(sort $(wildcard $(BLOCK_ROOT)/rtl/*.sv))
 export VERILOG_FILES = $(BLOCK_RTL)
 export VERILOG_INCLUDE_DIRS = $(BLOCK_ROOT)/rtl
+export VERILOG_DEFINES = $(PART_DEFINES)
 export SDC_FILE = $(BLOCK_FLOW)/flow.sdc
 export BLOCK_SDC = $(BLOCK_FLOW)/flow.sdc
 
@@ -36,7 +39,7 @@ export CORNERS = slow fast
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7142
+export ABC_CLOCK_PERIOD_IN_PS = $(shell python3 -c 'print(round($(CLOCK_PERIOD) * 1000))')
 export REMOVE_ABC_BUFFERS = 1
 
 # parasitics for repair
@@ -63,6 +66,7 @@ export PLACE_DENSITY = 0.60
 # from it.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/post_global_place.tcl
+export POST_RESIZE_TCL = $(BLOCK_FLOW)/post_resize.tcl
 
 # Share tie cells once global placement has put their loads in place, so
 # that the placer saw only short two-pin tie nets. A tie cell has no timing
@@ -76,10 +80,6 @@ export TIE_MAX_FANOUT = 8
 export TIE_MAX_DISTANCE = 100
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/check_placement.tcl
 
-# Spare clusters stand within half the wire that a spare NAND2 drives in an
-# eighth of the period at the slow corner (the derivation is in
-# flow/spares.tcl), so that a patch runs out to a cluster and back.
-export SPARE_REACH = 233
 
 # Clock tree. The gates' own trees are built ahead of the tree builder,
 # which then makes one tree from each clock pin. It uses sg13g2_buf_4 only,

@@ -47,22 +47,24 @@ proc drop_idle_buffers {net} {
 }
 
 # Move the precoder output register to an early branch. Its sinks are the
-# clock gates of u_port and the pc_valid flop. The branch leaves the clk
-# pin on its own root buffer and drives them from one buffer at their
-# centre, so that the output register is clocked about 1.3 ns after the pin
-# rather than at the tree's mean.
+# clock gates of u_port, the pc_valid flop and the stall flop. The branch
+# leaves the clk pin on its own root buffer and drives them from one buffer
+# at their centre, so that the output register is clocked about 1.1 to
+# 1.3 ns after the pin rather than at the tree's mean. The stall flop takes
+# pc_ready, whose minimum input delay is 0 ns: on a late branch its hold
+# needs some 2 ns of delay cells, which setup at the slow corner then pays.
 set early_pins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match u_port.* $name]} {
     continue
   }
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match u_port.pc_valid* $name]} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match u_port.pc_valid* $name] || [string match u_port.stall* $name]} {
     lappend early_pins [$inst findITerm CLK]
   }
 }
-if {[llength $early_pins] != 6} {
-  error "post_cts: expected 6 clock sinks of the precoder output register, found [llength $early_pins]"
+if {[llength $early_pins] != 7} {
+  error "post_cts: expected 7 clock sinks of the precoder output register and stall flop, found [llength $early_pins]"
 }
 
 set sum_x 0.0
@@ -409,6 +411,35 @@ source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+
+# Take out chains of rebuffer cells and repair again by sizing alone. At
+# 6.25 ns the setup repair strung up to 20 single-load sg13g2_buf_1 cells
+# in series on paths from the control band to the lanes and back (run 38:
+# 368 rebuffer cells, 199 of them driving another), which made those paths
+# about 2 ns longer than they were before repair.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set neighbours [list [[$inst findITerm X] getNet] [[$inst findITerm A] getNet]]
+  foreach net $neighbours {
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $inst && [string match rebuffer* [$other getName]]} {
+        lappend chained $inst
+        break
+      }
+    }
+  }
+}
+set chained [lsort -unique $chained]
+puts "Rebuffer chains: [llength $chained] cells in chains"
+if {[llength $chained]} {
+  remove_buffers {*}[lmap inst $chained {$inst getName}]
+  estimate_parasitics -placement
+  repair_timing_helper -skip_buffering
+}
 
 detailed_placement
 estimate_parasitics -placement

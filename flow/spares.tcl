@@ -5,16 +5,16 @@ set db [ord::get_db]
 set unit [$block getDbUnitsPerMicron]
 
 # Reach of a spare gate. A spare sg13g2_nand2_1 and its output wire may take
-# an eighth of the 7.142 ns period at the slow corner (1.08 V, 125 C). Its
+# an eighth of the clock period at the slow corner (1.08 V, 125 C). Its
 # falling output binds: the slow Liberty gives 0.355 ns into 23.4 fF at an
 # input slew of 0.33 ns, and 6.95 ns/pF beyond that. The wire is the flow's
 # signal estimate, 2.07 ohm/um and 0.173 fF/um, with capacitance scaled by
 # 1.12 at the slow corner (parasitics.tcl), and the gate drives two inputs
 # of 2.8 fF. Solving 0.38 r c L^2 + R c L = budget - intrinsic for L gives
-# about 466 um of wire, and an edge of about 0.9 ns, well inside the
+# about 466 um of wire at 7.142 ns and 391 um at 6.25 ns, and an edge of about 0.9 ns, well inside the
 # library's 2.5 ns. A patch runs out to the cluster and back, so a cluster
 # serves the logic within half that reach.
-set budget [expr {7.142 / 8.0}]
+set budget [expr {$::env(CLOCK_PERIOD) / 8.0}]
 set intrinsic [expr {0.355 + 6.95 * (2 * 0.0028 - 0.0234)}]
 set drive 6.95
 set wire_r 2.07e-3
@@ -24,7 +24,7 @@ set b [expr {$drive * $wire_c}]
 set reach [expr {(-$b + sqrt($b * $b + 4.0 * $a * ($budget - $intrinsic))) / (2.0 * $a)}]
 set bound [expr {$reach / 2.0}]
 if {abs($bound - $::env(SPARE_REACH)) > 1.0} {
-  error [format "spares: the reach gives a bound of %.1f um, but SPARE_REACH in flow/config.mk is %s" $bound $::env(SPARE_REACH)]
+  error [format "spares: the reach gives a bound of %.1f um, but SPARE_REACH in flow/parts is %s" $bound $::env(SPARE_REACH)]
 }
 puts [format "Spares: a spare NAND2 reaches %.0f um of wire in %.3f ns at slow, so every logic cell needs a cluster within %.0f um" $reach $budget $bound]
 
@@ -129,8 +129,10 @@ proc grid_for {box distance} {
   return $best
 }
 
-# Lay the grid at the reach and tighten it until it spends the area.
-set spacing [expr {$bound * $unit}]
+# Lay the grid at 95% of the reach and tighten it until it spends the
+# area. The margin covers clusters that place_run moves off the order
+# table's corner, which left a cell 1 um beyond the reach at 6.25 ns.
+set spacing [expr {0.95 * $bound * $unit}]
 while {1} {
   set grids {}
   set count 0
@@ -325,6 +327,18 @@ foreach inst [$block getInsts] {
   lappend registers [list [$box xMin] [$box yMin] [clock_domain $inst] [$inst getName]]
 }
 
+# Return 1 if a register of a clock domain lies within a distance
+# (database units, Manhattan) of a point.
+proc domain_within {registers domain x y distance} {
+  foreach register $registers {
+    lassign $register register_x register_y register_domain
+    if {$register_domain eq $domain && abs($register_x - $x) + abs($register_y - $y) <= $distance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # build and place each cluster
 set spares {}
 set centres {}
@@ -339,9 +353,11 @@ dict for {region box} $regions {
 
       # The north band holds the fabric_clk registers among clk ones, so
       # its clusters take one flop on each clock, each behind a gate of its
-      # own.
+      # own. So does any other cluster with a fabric_clk register within
+      # the reach, since placement can pull one out of the band (at 6.25 ns
+      # a control register stood 229 um from the nearest north cluster).
       set flop_row $high_row
-      if {$region eq "north"} {
+      if {$region eq "north" || [domain_within $registers fabric_clk $x $y [expr {$bound * $unit}]]} {
         set flop_row {flop0 sg13g2_sdfrbp_1 gate0 sg13g2_slgcp_1 gate1 sg13g2_slgcp_1 flop1 sg13g2_sdfrbp_1}
       }
 

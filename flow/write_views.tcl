@@ -7,6 +7,7 @@ set corner $::env(CORNER)
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
+set top [expr {[info exists ::env(PART_TOP)] ? $::env(PART_TOP) : $part}]
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
@@ -23,8 +24,8 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 read_db $results/6_final.odb
-if {[[ord::get_db_block] getName] ne $part} {
-  error "write_views: $results/6_final.odb holds [[ord::get_db_block] getName], not $part"
+if {[[ord::get_db_block] getName] ne $top} {
+  error "write_views: $results/6_final.odb holds [[ord::get_db_block] getName], not $top"
 }
 
 # Read the functional constraints without input drivers, because the

@@ -6,6 +6,7 @@ if {$lef_path eq "" || $netlist_path eq ""} {
   error "usage: tclsh scripts/check_lef.tcl LEF NETLIST"
 }
 set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
+set top [expr {[info exists ::env(PART_TOP)] ? $::env(PART_TOP) : $part}]
 set failures 0
 proc fail {message} {
   global failures
@@ -37,8 +38,8 @@ puts "check_lef: [llength $ports] ports in [file tail $netlist_path]"
 set channel [open $lef_path]
 set text [read $channel]
 close $channel
-if {![regexp "MACRO\\s+$part\\s" $text]} {
-  error "check_lef: no MACRO $part in $lef_path"
+if {![regexp "MACRO\\s+$top\\s" $text]} {
+  error "check_lef: no MACRO $top in $lef_path"
 }
 if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $text -> width height]} {
   error "check_lef: no SIZE in $lef_path"

@@ -9,6 +9,7 @@ set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set reports $::env(REPORTS_DIR)
 set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
+set top [expr {[info exists ::env(PART_TOP)] ? $::env(PART_TOP) : $part}]
 set liberty [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) : "$views/${part}_$corner.lib"}]
 set parasitics $results/6_final_$corner.spef
 set libraries {
@@ -37,8 +38,10 @@ set interfaces {fr_* pc_* s_axil_* irq}
 # Both sides are timed with the same probe: clocks propagated, inputs ideal
 # and at zero delay, outputs at zero delay with the functional loads, no
 # uncertainty and no derating, so slack differences are the view's error.
-set probe {
-  create_clock -name clk -period 7.142 [get_ports clk]
+set period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 7.142}]
+set probe "set period $period\n"
+append probe {
+  create_clock -name clk -period $period [get_ports clk]
   create_generated_clock -name fabric_clk -source [get_ports clk] -divide_by 2 [get_ports fabric_clk]
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports test_mode]
@@ -85,8 +88,8 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 read_db $results/6_final.odb
-if {[[ord::get_db_block] getName] ne $part} {
-  error "check_views: $results/6_final.odb holds [[ord::get_db_block] getName], not $part"
+if {[[ord::get_db_block] getName] ne $top} {
+  error "check_views: $results/6_final.odb holds [[ord::get_db_block] getName], not $top"
 }
 
 # Set the loads before the parasitics are read. A load set later is timed
@@ -138,7 +141,7 @@ dict for {name direction} $directions {
 set channel [open $work/wrapper.v w]
 puts $channel "module ${part}_wrapper ([join [dict keys $directions] {, }]);"
 puts $channel [join $declarations \n]
-puts $channel "  $part u_block (\n[join $connections ,\n]\n  );"
+puts $channel "  $top u_block (\n[join $connections ,\n]\n  );"
 puts $channel "endmodule"
 close $channel
 

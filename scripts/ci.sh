@@ -4,8 +4,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-part=dmt_encoder_l12
-results=build/flow/results/ihp-sg13g2/$part/base
+parts="dmt_encoder_f160 dmt_encoder_l12"
 passed=0
 failed=0
 
@@ -28,47 +27,62 @@ step "reference model known-answer test"
 scripts/run_model_kat.sh
 tally $?
 
-# Start the 12-line part's flow through placement beside the function checks
-step "flow of $part through placement, in the background (log build/ci/flow.log)"
-make --no-print-directory place PART=$part NUM_CORES=8 > build/ci/flow.log 2>&1 &
-flow=$!
+# Start each part's flow through placement beside the function checks
+declare -A flows
+for part in $parts; do
+  step "flow of $part through placement, in the background (log build/ci/flow-$part.log)"
+  make --no-print-directory place PART=$part NUM_CORES=4 > build/ci/flow-$part.log 2>&1 &
+  flows[$part]=$!
+done
+
+step "sign-off of dmt_encoder_f160: lock, design, bench, coverage, mutants"
+signoff run signoff/dmt_encoder_f160.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-function-f160
+tally $?
 
 step "sign-off of dmt_encoder_l12: lock, design, bench, coverage, mutants"
-signoff run signoff/dmt_encoder_l12.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-function-l12
+signoff run signoff/dmt_encoder_l12.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-function-l12
 tally $?
 
 step "sign-off of dmt_encoder: design, bench, coverage, mutants"
-signoff run signoff/dmt_encoder.toml --only design,bench,coverage,mutants -j 6 --out build/ci/signoff-function
+signoff run signoff/dmt_encoder.toml --only design,bench,coverage,mutants -j 4 --out build/ci/signoff-function
 tally $?
 
-# The 16-line sources against release 1.3's RTL
-step "equivalence of the 16-line sources with release 1.3"
+# The 140 MHz parts' sources against their releases
+step "equivalence of the 16-line sources with release 1.3 and the 12-line sources with its release 1.0"
 make --no-print-directory check-release-source
 tally $?
 
-step "waiting for the flow"
-if wait $flow; then
-  grep -E "^(ok|FAIL) |check_floorplan" build/ci/flow.log | tail -40
-  tally 0
-else
-  tail -60 build/ci/flow.log
-  echo "ci: the flow through placement failed"
-  tally 1
-fi
+for part in $parts; do
+  results=build/flow/results/ihp-sg13g2/$part/base
+  step "waiting for the flow of $part"
+  if wait ${flows[$part]}; then
+    grep -E "^(ok|FAIL) |check_floorplan" build/ci/flow-$part.log | tail -40
+    tally 0
+  else
+    tail -60 build/ci/flow-$part.log
+    echo "ci: the flow of $part through placement failed"
+    tally 1
+  fi
 
-# Constraints and taps on the placed database
-if [ -f $results/3_place.odb ]; then
-  step "sign-off early checks on the placed database"
-  signoff run signoff/$part.toml --early $results/3_place.odb --out build/ci/signoff-early
+  # Constraints and taps on the placed database
+  if [ -f $results/3_place.odb ]; then
+    step "sign-off early checks on the placed database of $part"
+    signoff run signoff/$part.toml --early $results/3_place.odb --out build/ci/signoff-early-$part
+    tally $?
+  else
+    echo "ci: no placed database of $part, early checks not run"
+    tally 1
+  fi
+
+  # Control outputs known after reset
+  step "four-state reset check of the synthesized netlist of $part"
+  make --no-print-directory xcheck-synth PART=$part
   tally $?
-else
-  echo "ci: no placed database, early checks not run"
-  tally 1
-fi
+done
 
-# Control outputs known after reset
-step "four-state reset check of the synthesized netlist"
-PART=$part scripts/xcheck.sh $results/1_2_yosys.v
+# The grade's pins where release 1.3 has them
+step "pins of the placed dmt_encoder_f160 against release 1.3"
+make --no-print-directory check-placed-pins PART=dmt_encoder_f160
 tally $?
 
 echo

@@ -15,8 +15,8 @@ if {![dict exists $libraries $corner]} {
 lassign [dict get $libraries $corner] cell_library sram_corner
 
 # Registers whose insertion is set apart on purpose: the precoder output
-# register on its early branch.
-set offset_patterns {u_port.g_slot* u_port.pc_tone* u_port.pc_line* u_port.pc_last* u_port.pc_valid* u_port.send_beat* u_port.sent*}
+# register and the stall flop on their early branch.
+set offset_patterns {u_port.g_slot* u_port.pc_tone* u_port.pc_line* u_port.pc_last* u_port.pc_valid* u_port.send_beat* u_port.sent* u_port.stall*}
 
 # Port registers must sit within this much of the clock's mean arrival.
 set allowed_fraction 0.03

@@ -27,7 +27,7 @@ foreach sram $srams {
 }
 if {![string match *.odb $design]} {
   read_verilog $design
-  link_design [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
+  link_design [expr {[info exists ::env(PART_TOP)] ? $::env(PART_TOP) : [info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
 }
 set block [ord::get_db_block]
 

@@ -6,6 +6,7 @@ database=${1:?usage: scripts/power_loads.sh DATABASE.odb [TYPICAL.spef] [WORK]}
 spef=${2:-}
 work=${3:-build/verif/power_loads}
 part=${PART:-dmt_encoder}
+top=${PART_TOP:-$part}
 signoff_config=${SIGNOFF_CONFIG:-signoff/$part.toml}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 started=$SECONDS
@@ -66,7 +67,7 @@ print("period_ns=" + str(design["clocks"][0]["period_ns"]))
 EOF
 ) || fail "cannot read $design_json or $signoff_config"
 eval "$settings"
-[ "$design_top" = "$part" ] || fail "$design_json describes $design_top, not $part"
+[ "$design_top" = "$top" ] || fail "$design_json describes $design_top, not $top"
 [ "$bench_top" = dmt_encoder_tb ] || fail "bench top is $bench_top, expected dmt_encoder_tb"
 for file in "${bench_files[@]}" "${memories[@]}"; do
   [ -f "$file" ] || fail "$file not found"
@@ -82,7 +83,7 @@ cp "$database" "$work/design.odb"
 DATABASE=$work/design.odb NETLIST=$work/netlist.v timeout 300 \
   openroad -no_init -threads 2 -exit scripts/scan_flush_netlist.tcl > "$work/netlist.log" 2>&1 \
   || fail "netlist writing failed, see $work/netlist.log"
-grep -q "^module $part\b" "$work/netlist.v" || fail "$database holds no module $part"
+grep -q "^module $top\b" "$work/netlist.v" || fail "$database holds no module $top"
 
 # model the cells from their Liberty
 echo "power_loads: modelling cells from Liberty"

@@ -1,7 +1,7 @@
 # Sequential equivalence of two RTL trees
 #
 # Run as: yosys -c scripts/release_equiv.tcl with GOLD_DESIGN and GATE_DESIGN
-# naming design files and TOP the module to compare, from the project's
+# naming design files (their files, include folders and defines) and TOP the module to compare, from the project's
 # root, since a design file's paths count from there. Registers are matched by
 # name. The tie cells have models, and the macros and clock gate cells are
 # cut out at their pins.
@@ -11,8 +11,8 @@ set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Read one tree, flatten it and keep it under a name of its own
 proc read_tree {design_file name} {
-  set design [exec python3 -c "import json,sys; d=json.load(open(sys.argv\[1\])); print(' '.join(d\['files'\])); print(' '.join(d.get('inc') or \[\]))" $design_file]
-  lassign [split $design "\n"] files includes
+  set design [exec python3 -c "import json,sys; d=json.load(open(sys.argv\[1\])); print(' '.join(d\['files'\])); print(' '.join(d.get('inc') or \[\])); print(' '.join(f'{k}={v}' for k, v in (d.get('defines') or {}).items()))" $design_file]
+  lassign [split $design "\n"] files includes defines
   set paths {}
   foreach file $files {
     lappend paths $file
@@ -26,7 +26,11 @@ proc read_tree {design_file name} {
   yosys read_verilog -overwrite tests/sg13g2_tiehi.v tests/sg13g2_tielo.v
   yosys read_liberty -lib $::lib_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
   yosys read_liberty -lib $::lib_dir/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
-  yosys read_slang {*}$include_flags --top $::top {*}$paths
+  set define_flags {}
+  foreach define $defines {
+    lappend define_flags -D$define
+  }
+  yosys read_slang {*}$include_flags {*}$define_flags --top $::top {*}$paths
   yosys hierarchy -top $::top
   yosys proc
   yosys flatten

@@ -4,7 +4,7 @@ set -euo pipefail
 
 design=${1:?usage: scripts/scan_flush.sh DATABASE.odb|NETLIST.v [WORK]}
 work=${2:-build/verif/scan_flush}
-part=${PART:-dmt_encoder}
+part=${PART_TOP:-${PART:-dmt_encoder}}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 started=$SECONDS
 

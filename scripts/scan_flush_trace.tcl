@@ -10,7 +10,7 @@ foreach sram $srams {
   read_lef $kit/sg13g2_sram/lef/$sram.lef
   read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 }
-set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
+set part [expr {[info exists ::env(PART_TOP)] ? $::env(PART_TOP) : [info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
 puts "scan_flush: reading $part from $::env(NETLIST)"
 read_verilog $::env(NETLIST)
 link_design $part

@@ -4,7 +4,7 @@ set -euo pipefail
 
 netlist=${1:?usage: xcheck.sh NETLIST [WORK]}
 work=${2:-build/xcheck}
-part=${PART:-dmt_encoder}
+part=${PART_TOP:-${PART:-dmt_encoder}}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 mkdir -p $work

@@ -86,11 +86,3 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of ea
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches on scan hops that change clock or run into a later clock branch, open while the launching register's clock is low; with scan_en low they reach only SCD pins, which the scan multiplexers then ignore"
-
-# Outline set at RTL freeze from 54% utilization of the frozen netlist's
-# placed cells (399,135 um2) and the macros (339,289 um2): core 1,434.24 x
-# 956.34 um (1.5:1, long edges north and south, 53.8%), die 1,464.96 x
-# 986.58 um.
-[[goal]]
-figure = "die_area_um2"
-max = 1445301

@@ -1,6 +1,11 @@
 # 16-line part: four lanes, four banks
 
 export PART_DESIGN = design.json
+export PART_TOP = dmt_encoder
+export PART_DEFINES =
+
+# compute clock, ns
+export CLOCK_PERIOD = 7.142
 
 # Core set at RTL freeze from 54% utilization by placed cells and macros:
 # 502,906 um2 of cells (run 03) and 435,556 um2 of macros need 1,737,900 um2,
@@ -18,3 +23,8 @@ export BACK_GAP = 40.0
 
 # Spares take about 2% of the placed cell area of release 1.1.
 export SPARE_AREA_BASIS = 554747
+
+# Spare clusters stand within half the wire that a spare NAND2 drives in an
+# eighth of the period at the slow corner (derived in flow/spares.tcl), so
+# that a patch runs out to a cluster and back.
+export SPARE_REACH = 233

@@ -1,6 +1,11 @@
 # 12-line part: three lanes, three banks
 
 export PART_DESIGN = design_l12.json
+export PART_TOP = dmt_encoder_l12
+export PART_DEFINES =
+
+# compute clock, ns
+export CLOCK_PERIOD = 7.142
 
 # Core set at RTL freeze from 54% utilization by placed cells and macros:
 # 399,135 um2 of cells (the frozen netlist at placement) and 339,289 um2 of
@@ -29,3 +34,8 @@ export BACK_GAP = 40.0
 # Spares take about 2% of the placed cell area that the part is expected to
 # reach with the clock tree and repair.
 export SPARE_AREA_BASIS = 430000
+
+# Spare clusters stand within half the wire that a spare NAND2 drives in an
+# eighth of the period at the slow corner (derived in flow/spares.tcl), so
+# that a patch runs out to a cluster and back.
+export SPARE_REACH = 233

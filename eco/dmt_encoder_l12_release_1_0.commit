@@ -1,0 +1,1 @@
+3a0edc2c6862f1f9f33ecbf56f95db285ae78030

@@ -1,0 +1,33 @@
+# 16-line part, 160 MHz grade: the same top and outline as release 1.3
+
+export PART_DESIGN = design_f160.json
+export PART_TOP = dmt_encoder
+export PART_DEFINES = -DDMT_GRADE_MHZ=160
+
+# compute clock, ns
+export CLOCK_PERIOD = 6.25
+
+# Release 1.3's outline, so that the chip takes either grade: core
+# 1,615.68 x 1,077.30 um inside a die of 1,646.40 x 1,107.54 um.
+export CORE_AREA = 15.36 15.12 1631.04 1092.42
+export DIE_AREA = 0 0 1646.40 1107.54
+
+# Macro column, from the north edge down (flow/plan.tcl). The first trial
+# placement at 0.3 of the width put 227,000 um2 of cells west of the column
+# and 153,000 um2 east of it, 51% and 39% of those areas, with the lanes'
+# bit extractors the tightest register paths. At 0.33 the two sides are
+# filled to about 46% and 42%.
+export COLUMN_FRACTION = 0.33
+export NORTH_BAND = 150.0
+export CHANNEL = 110.0
+export LOWER_CHANNEL = 110.0
+export BACK_GAP = 40.0
+
+# Spares take about 2% of the placed cell area that the grade is expected
+# to reach with the clock tree and repair.
+export SPARE_AREA_BASIS = 560000
+
+# Spare clusters stand within half the wire that a spare NAND2 drives in an
+# eighth of the period at the slow corner (derived in flow/spares.tcl), so
+# that a patch runs out to a cluster and back.
+export SPARE_REACH = 196
