@@ -491,3 +491,112 @@ trial at hand (D3 to D6).
      - low
      - The section was written from the signed-off layout.
      - the specification
+
+The 160 MHz grade
+-----------------
+
+The plan of the 160 MHz grade ``dmt_encoder_f160`` was reviewed against the
+requirements, the released 16-line design and the 12-line part's records
+before any work on it (G1 to G5). Its specification, floorplan and timing
+budgets were then read by a reviewer who had no part in them, before the
+full flow, with the trial placements and clock tree of run 37 at hand (G6
+to G10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``pc_ready`` has a minimum input delay of 0 ns, so with the stall
+       flop on a late branch (about 3.0 ns) hold puts about 2.3 ns of delay
+       cells on the path, which setup at the slow corner pays. The 12-line
+       part's worst endpoint, +0.170 ns at 7.142 ns, is this path, and it
+       would read about -0.14 ns at 6.25 ns.
+     - high
+     - The stall flop is clocked from the output register's early branch
+       and listed with it under ``[[timing.offset]]`` and in the clock
+       report's offset registers. The budget of the path is setup at slow
+       against hold at fast.
+     - run 37 (``pc_ready`` +0.234 ns after the tree); the grade's
+       signed-off timing
+   * - G2
+     - An added stage in every path class would put two or three stages
+       into a lane that uses 8 of its 9 cycles, and a register inside the
+       bit extractor's fill loop or the trellis state loop halves the
+       lane's rate.
+     - high
+     - No stage is added. The loops stay single-cycle and are closed by
+       placement and repair.
+     - the bench's latency goals (7 and 8 cycles) and throughput (616.9 M
+       line-tones/s at 6.25 ns); loop classes in runs 37 and 38
+   * - G3
+     - The fixed outline holds the grade only while its frozen netlist
+       fills the core to 54% or less, and release 1.3's freeze netlist
+       already fills 53%.
+     - medium
+     - The grade adds no logic. Its frozen netlist is counted as release
+       1.3's was: 53.1% with the macros.
+     - run 37 (both counts, against release 1.2's netlist in the same
+       flow); ``check_floorplan``
+   * - G4
+     - At 160 MHz the 65% share gives the precoder 4.06 ns for its wire
+       and first multiply, not 4.64 ns. Neither block's sign-off sees a
+       precoder that still needs 4.64 ns.
+     - medium
+     - The integration notes give the grade's port timing and state the
+       condition on the precoder.
+     - integration notes, section on the grade's port timing
+   * - G5
+     - The block's IR drop was held to the locked 3% per rail, which is
+       the limit for block and chip together, so a block drop of 1% would
+       pass.
+     - low
+     - The grade's sign-off configuration holds ``ir_drop_pct`` to 0.5% as
+       a goal, because an included limit cannot be tightened.
+     - sign-off ``goals`` and ``ir`` on the grade
+   * - G6
+     - A clock gate's enable is timed against the gate's early clock, not
+       against one period: ``u_control.cfg_valid`` is clocked at 3.45 ns
+       behind the apply gate and its delay cell, and lane 3's payload gate
+       at 1.81 ns, so the path through the tracker's adoption of the
+       configuration and the lane's checks missed by 0.062 ns after the
+       tree and by 0.593 ns at global route, with 30 failing endpoints.
+     - high
+     - The applied configuration's registers get no delay cell behind
+       their gate, so they launch about 0.68 ns earlier at slow, and the
+       specification's budgets give gate enables their own row.
+     - run 38 (the same classes after the tree and at global route); the
+       grade's signed-off timing
+   * - G7
+     - The precoder outputs have 1.98 ns from the clock at the pin, and
+       release 1.2's output register already drove ``pc_*`` up to 2.01 ns
+       after the edge at slow. The grade's early branch reaches 1.09 ns at
+       the tree, which leaves about 0.1 ns before routing.
+     - medium
+     - The output paths are judged on the routed and extracted layout,
+       and the branch is shortened if they miss.
+     - run 38; sign-off ``timing`` (output setup at slow)
+   * - G8
+     - The grade's section of the specification linked to a section on
+       its clock tree that did not exist.
+     - low
+     - The section was written from the trial's clock report.
+     - the specification
+   * - G9
+     - The integration notes had no section on the grade, and their port
+       timing still gave the precoder 4.64 ns of 7.142 ns (the fix of G4
+       was missing).
+     - medium
+     - The notes have a section on the grade.
+     - integration notes
+   * - G10
+     - Nothing held the block to G5's 0.5%: the grade's configuration did
+       not tighten the locked 3%.
+     - low
+     - The goal of G5.
+     - sign-off ``goals``

@@ -781,6 +781,15 @@ AXI4-Lite                   50% of 12.5 ns external, 6.04 ns inside
 ``clk`` to ``fabric_clk``   one ``clk`` period, 6.25 ns, both directions
 Lane and read-side logic    one period, 6.04 ns after uncertainty, less the
                             registers' clock to output and setup
+Clock gate enables          6.04 ns less the gate's setup and the time by
+                            which the launching register's clock follows the
+                            gate's: a first-level gate is clocked about 1.3
+                            ns before its registers, so an enable from a
+                            register of a gated branch has about 4.4 ns. The
+                            applied configuration's registers, which the
+                            lanes' gate enables read through the block
+                            tracker, carry no delay cell for this reason
+                            (fault G6)
 Macro input hold            as at 140 MHz: up to 1.04 ns at the slow corner
                             and 0.45 ns at the fast one, made up by the write
                             registers' later clock and delay cells inside the

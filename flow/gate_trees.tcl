@@ -122,7 +122,12 @@ foreach gate $gates {
 # gate, so that it runs only while the gate is open. A nested gate's
 # registers get none. The precoder output register's gates get no delay
 # either, because the output register moves to an early branch after the
-# tree is built.
+# tree is built. Nor does the applied configuration's gate: the lanes read
+# those registers through the block tracker's adoption in the first cycle
+# after a compute reset, across the die and into their gate enables, and
+# at 6.25 ns those paths missed by 0.59 ns at global route (run 38). Without
+# the delay cell they launch about 0.68 ns earlier at the slow corner.
+set early_gates {u_port.* u_control.u_apply_gate.*}
 set buffers 0
 set delays 0
 foreach gate $gates {
@@ -159,7 +164,13 @@ foreach gate $gates {
     incr buffers [build_gate_tree $gated $inner_gates ${name}_gates $gate_x $gate_y]
   }
   if {[llength $registers]} {
-    if {!$nested && ![string match u_port.* [$gate getName]]} {
+    set early 0
+    foreach pattern $early_gates {
+      if {[string match $pattern [$gate getName]]} {
+        set early 1
+      }
+    }
+    if {!$nested && !$early} {
       set delayed [new_clock_net ${name}_delayed]
       place_clock_cell ${name}_delay $delay_master $gated $delayed $gate_x $gate_y
       incr delays

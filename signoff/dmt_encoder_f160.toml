@@ -90,3 +90,9 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of ea
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches on scan hops that change clock or run into a later clock branch, open while the launching register's clock is low; with scan_en low they reach only SCD pins, which the scan multiplexers then ignore"
+
+# The block keeps 0.5% of static IR drop per rail, and the chip's grid above
+# the TopMetal1 pins the rest of the 3% that the locked limit gives the two.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
