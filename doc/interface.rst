@@ -17,10 +17,12 @@ Clocks and resets
 ========================  =====  ==============================================
 Port                      Dir    Description
 ========================  =====  ==============================================
-``clk``                   in     Compute clock, 140 MHz (7.142 ns)
+``clk``                   in     Compute clock, 140 MHz (7.142 ns), or 160 MHz
+                                 (6.25 ns) on the 160 MHz grade
 ``rst_n``                 in     Compute reset, active low, asynchronous assert
-``fabric_clk``            in     Control clock, 70 MHz, rising edges on rising
-                                 edges of ``clk``
+``fabric_clk``            in     Control clock, half the rate of ``clk`` (70 or
+                                 80 MHz), rising edges on rising edges of
+                                 ``clk``
 ``fabric_rst_n``          in     Control reset, active low, asynchronous assert
 ========================  =====  ==============================================
 

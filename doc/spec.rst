@@ -796,6 +796,33 @@ Macro input hold            as at 140 MHz: up to 1.04 ns at the slow corner
                             pins' negative setup
 ==========================  ====================================================
 
+The worst path of each class, at the slow corner, in ns. Placement is timed
+with ideal clocks and the flow's estimate (run 37), the tree with
+propagated clocks (run 38, the ``skew`` variant, which became the flow), and
+the signed-off layout on its extraction (run 39):
+
+=====================  ===========  ===========  ===========
+Class                  Placement    Tree         Signed off
+=====================  ===========  ===========  ===========
+Bank and order read    +0.168       +0.732       +0.612
+``pc_ready``           -0.210       +0.233       +0.300
+Precoder outputs       +0.784       +0.104       +0.277
+Multiply and round     +0.489       +0.029       +0.625
+Trellis state          +2.176       +1.925       +1.797
+Bit extractor          +0.273       +0.246       +0.051
+QAM mapper             +1.685       +1.092       +1.134
+Read side (reorder     +0.885       +0.477       +0.457
+select, output
+register)
+Lane control           +0.338       +0.396       +0.551
+Control                +0.500       +0.479       +0.535
+=====================  ===========  ===========  ===========
+
+The bit extractor's worst path is a payload gate's enable, reached from the
+block tracker's ``fresh`` flag through the lane's checks of its lines. The
+fill level's own loop (``word_count``) keeps more. ``pc_ready`` reads low at
+placement only because its capture flop is timed there with an ideal clock.
+
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -842,3 +869,47 @@ clusters (13,329 um\ :sup:`2`, 2.5% of the placed cells). Any cluster with a
 ``fabric_clk`` register within the reach takes a spare flop on each clock,
 as the north band's clusters do, because the placement pulled one control
 register 229 um from the nearest north cluster.
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree has the 16-line part's structure. The stages that a lane's stage
+register passes, with their delays at the slow corner on the signed-off
+layout (run 39, ``g_lane`` [3]'s rounding register):
+
+=========================================  ==========  =====================
+Stage                                      Delay (ns)  Cells
+=========================================  ==========  =====================
+Pin and the buffer at the pin              0.19        ``sg13g2_buf_16``
+Trunk to the gates, groups and macros      1.45        six levels of
+                                                       ``sg13g2_buf_4``
+Lane's root clock gate                     0.22        ``sg13g2_slgcp_1``
+Gate's tree to the stage gates             0.48        two buffer levels
+Stage clock gate                           0.22        ``sg13g2_slgcp_1``
+Leaf tree to the registers                 0.32        two buffer levels
+Register                                   2.88
+=========================================  ==========  =====================
+
+The mean insertion of the ``clk`` registers is 3.02 ns and the latest
+3.93 ns. The trunk has one level more than the 12-line part's, because it
+drives more gates, groups and macros.
+
+Three branches are set apart from that balance:
+
+* The precoder output register and the stall flop hang on the early branch,
+  a ``sg13g2_buf_16`` beside the pin and one at the sinks' centre, with the
+  output register's own leaf buffers along the east edge. They are clocked
+  0.36 to 0.95 ns after the pin at slow (0.16 to 0.42 ns at fast), inside
+  the 1.1 ns that the output budget allows.
+* The macro clock pins wait one delay cell each and arrive 2.40 to 2.69 ns
+  after the pin at slow, 0.34 to 0.62 ns ahead of the registers' mean, so
+  the bank and order-table reads gain that much, and the banks' write
+  registers, clocked later, ask for fewer hold cells.
+* The applied configuration's registers on ``fabric_clk`` wait no delay
+  cell behind their gate (fault G6).
+
+The ``fabric_clk`` root waits behind a chain of buffers until its mean,
+3.07 ns, lies 0.05 ns after the ``clk`` mean at slow and 0.01 ns after it
+at fast, since every path between the two is timed in one ``clk`` period.
+Port registers lie within 0.31 ns of their clock's mean at slow, against
+the 0.5 ns that sign-off allows.

@@ -47,6 +47,11 @@ step "sign-off of dmt_encoder: design, bench, coverage, mutants"
 signoff run signoff/dmt_encoder.toml --only design,bench,coverage,mutants -j 4 --out build/ci/signoff-function
 tally $?
 
+# The surviving main_valid mutant, equivalent from reset
+step "proof that main_valid without its reset changes no output in functional mode"
+make --no-print-directory prove-main-valid
+tally $?
+
 # The 140 MHz parts' sources against their releases
 step "equivalence of the 16-line sources with release 1.3 and the 12-line sources with its release 1.0"
 make --no-print-directory check-release-source

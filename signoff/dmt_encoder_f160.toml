@@ -49,7 +49,7 @@ reason = "the scan chains are stitched after global placement; the RTL declares 
 # pc_ready on the same branch, so that the hold delay that pc_ready's zero
 # minimum input delay asks stays short.
 [[timing.offset]]
-name = ["u_port.g_slot*", "u_port.pc_tone*", "u_port.pc_line*", "u_port.pc_last*", "u_port.pc_valid*", "u_port.send_beat*", "u_port.sent*", "u_port.stall"]
+name = ["u_port.g_slot*", "u_port.pc_tone*", "u_port.pc_line*", "u_port.pc_last*", "u_port.pc_valid*", "u_port.send_beat*", "u_port.sent*", "u_port.stall*"]
 reason = "precoder output register and stall flop on an early clk branch: the outputs have 1.98 ns from the clock at the pin for insertion, clock to output and the port buffer, and pc_ready arrives 4.06 ns after the clock at the pin"
 
 
