@@ -202,33 +202,36 @@ estimate_parasitics -placement
 # at the slow corner, about 0.15 ns at the typical one. The tree is built
 # from small buffers to save power, and a few of its nets are long (the
 # macro clock pins above all).
-set larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-for {set round 1} {$round <= 3} {incr round} {
-  set drivers {}
-  set clock_pins [all_registers -clock_pins]
-  foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-    lappend clock_pins {*}[get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-  }
-  foreach pin $clock_pins {
-    if {[get_property $pin slew_max] <= 0.19} {
-      continue
+proc upsize_slow_clock_drivers {} {
+  set larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    set clock_pins [all_registers -clock_pins]
+    foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+      lappend clock_pins {*}[get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set inst [get_cells -of_objects $driver]
-      if {[dict exists $larger [get_property $inst ref_name]]} {
-        dict set drivers [get_full_name $inst] [dict get $larger [get_property $inst ref_name]]
+    foreach pin $clock_pins {
+      if {[get_property $pin slew_max] <= 0.19} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        if {[dict exists $larger [get_property $inst ref_name]]} {
+          dict set drivers [get_full_name $inst] [dict get $larger [get_property $inst ref_name]]
+        }
       }
     }
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {inst master} $drivers {
+      replace_cell $inst $master
+    }
+    estimate_parasitics -placement
+    puts "Clock slew, round $round: [dict size $drivers] tree buffers upsized"
   }
-  if {![dict size $drivers]} {
-    break
-  }
-  dict for {inst master} $drivers {
-    replace_cell $inst $master
-  }
-  estimate_parasitics -placement
-  puts "Clock slew, round $round: [dict size $drivers] tree buffers upsized"
 }
+upsize_slow_clock_drivers
 
 set fabric_net [[$block findBTerm fabric_clk] getNet]
 lassign [pin_location fabric_clk] fabric_x fabric_y
@@ -402,8 +405,10 @@ for {set round 0} {[dict size $early]} {incr round} {
 }
 puts "Port registers delayed toward the mean: $balanced"
 
-# order the scan chains by clock branch
+# Order the scan chains by clock branch, then upsize again for the clock
+# pins of the lock-up latches that the chains add.
 source $::env(BLOCK_FLOW)/scan_order.tcl
+upsize_slow_clock_drivers
 
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival, then repair and legalize.

@@ -494,10 +494,58 @@ dict for {net_name flag} $old_nets {
 puts "Scan order: $removed buffers of the old hops removed, $::fanout_buffers hops through a buffer of their own"
 
 # Return the net that clocks a lock-up latch for a hop out of a register:
-# the register's own clock net, or the first net above it with room for
-# one more load.
+# the register's own clock net, else the nearest leaf net beside it under
+# the same buffer with room for one more load, else a new leaf buffer on
+# that trunk, else the first net above it with room. A trunk net runs the
+# length of its gate's registers, and a latch hung on it at its far end had
+# a 169 ps edge at the typical corner (run 39).
 proc lockup_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
+  if {[load_count $net] < 8} {
+    return $net
+  }
+  set leaf_driver [driver_of $net]
+  if {$leaf_driver ne "NULL" && [string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]]
+      && [[[$leaf_driver getInst] findITerm A] getNet] ne "NULL"} {
+    set trunk [[[$leaf_driver getInst] findITerm A] getNet]
+    set box [$inst getBBox]
+    set best NULL
+    set best_distance Inf
+    foreach iterm [$trunk getITerms] {
+      set sibling [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$sibling getMaster] getName]]} {
+        continue
+      }
+      set leaf [[$sibling findITerm X] getNet]
+      if {$leaf eq "NULL" || [load_count $leaf] >= 8} {
+        continue
+      }
+      set sibling_box [$sibling getBBox]
+      set d [distance [$box xMin] [$box yMin] [$sibling_box xMin] [$sibling_box yMin]]
+      if {$d < $best_distance} {
+        set best $leaf
+        set best_distance $d
+      }
+    }
+    if {$best ne "NULL"} {
+      return $best
+    }
+
+    # Give the latch a leaf buffer of its own on the trunk, beside the
+    # register, when every leaf is full.
+    if {[load_count $trunk] < 8} {
+      set block [ord::get_db_block]
+      set index [incr ::lockup_leaves]
+      set leaf [odb::dbNet_create $block scan_lockup_leaf_net_$index]
+      $leaf setSigType CLOCK
+      set buffer [odb::dbInst_create $block [[$leaf_driver getInst] getMaster] scan_lockup_leaf_$index]
+      [$buffer findITerm A] connect $trunk
+      [$buffer findITerm X] connect $leaf
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      return $leaf
+    }
+  }
   for {set depth 0} {$depth < 8} {incr depth} {
     if {[load_count $net] < 8} {
       return $net
@@ -548,6 +596,7 @@ proc tie_high {x y} {
 # Put a lock-up latch on a hop, clocked with the launching register and
 # open while that clock is low.
 set ::lockup_ties 0
+set ::lockup_leaves 0
 set ::lockups {}
 proc add_lockup {launch capture} {
   set block [ord::get_db_block]

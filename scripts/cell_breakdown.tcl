@@ -25,7 +25,7 @@ set kinds {
   flops         "synthesized logic: flops (scan flops included)"
   clock_gates   "synthesized logic: clock gates"
   combinational "synthesized logic: combinational"
-  scan          "scan-only cells: chain port buffers, scan input delays, lock-up latches"
+  scan          "scan-only cells: chain port buffers, scan input delays, lock-up latches and their leaf buffers"
   scan_enable   "scan-only cells: repair buffers on scan_en"
   spares        "spare cells: gates, flops, clock gates, their ties, diodes"
   gate_trees    "gate trees built before the tree builder"
@@ -89,7 +89,7 @@ proc cell_kind {inst} {
       || [regexp {^(clk|fabric_clk)_direct_[0-9]+_(delay|trim|root_[0-9]+|buffer_[0-9]+_[0-9]+)$} $name]} {
     return gate_trees
   }
-  if {[regexp {^(scan_(in|out)_[0-9]+_buffer|scan_hold_[0-9]+|scan_lockup_[0-9]+|scan_fanout_[0-9]+)$} $name]} {
+  if {[regexp {^(scan_(in|out)_[0-9]+_buffer|scan_hold_[0-9]+|scan_lockup_[0-9]+|scan_lockup_leaf_[0-9]+|scan_fanout_[0-9]+)$} $name]} {
     return scan
   }
   if {[regexp {^_[0-9]+_$} $name] || [string first {$} $name] >= 0 || [string match *.u_cell $name]} {
