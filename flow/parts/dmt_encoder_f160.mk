@@ -12,12 +12,13 @@ export CLOCK_PERIOD = 6.25
 export CORE_AREA = 15.36 15.12 1631.04 1092.42
 export DIE_AREA = 0 0 1646.40 1107.54
 
-# Macro column, from the north edge down (flow/plan.tcl). The first trial
-# placement at 0.3 of the width put 227,000 um2 of cells west of the column
-# and 153,000 um2 east of it, 51% and 39% of those areas, with the lanes'
-# bit extractors the tightest register paths. At 0.33 the two sides are
-# filled to about 46% and 42%.
-export COLUMN_FRACTION = 0.33
+# Macro column, from the north edge down (flow/plan.tcl), at release 1.3's
+# 0.3 of the width. The north pins and the TopMetal1 straps' ends follow
+# the column, and at 0.33 they moved off release 1.3's places (run 39:
+# clk 24 um east, two straps 0.41 um shorter), which the drop-in forbids.
+# The trial at 0.33 also gave no better balance: the placer put the added
+# width to the lanes, and the west side stayed 51% full (run 37).
+export COLUMN_FRACTION = 0.3
 export NORTH_BAND = 150.0
 export CHANNEL = 110.0
 export LOWER_CHANNEL = 110.0
