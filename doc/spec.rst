@@ -845,14 +845,15 @@ added to the RTL for the grade, so there was no area to recover.
 
 The sizes are derived from the grade's own trial placements:
 
-* The column's west edge is at 0.33 of the core width (x = 548.2 um).
-  At release 1.3's 0.3 the first trial put 227,000 um\ :sup:`2` of cells
-  west of the column and 153,000 east of it, 51% and 39% of those areas,
-  with the lanes' bit extractors the tightest register paths. At 0.33 the
-  placer filled the wider west side with more of the lanes and the
-  channels' write logic, 249,000 um\ :sup:`2` at 51%, and the east side is
-  42% full, which leaves the read side room for the output register at the
-  east pins.
+* The column's west edge stays at release 1.3's 0.3 of the core width
+  (x = 499.68 um). The flow places the north pins and ends the TopMetal1
+  straps from the column, so a column at 0.33 moved ``clk`` 24 um east and
+  shortened two straps by 0.41 um (run 39), which the drop-in forbids. Nor
+  did 0.33 balance the two sides: at 0.3 the first trial put 227,000
+  um\ :sup:`2` of cells west of the column and 153,000 east of it, 51% and
+  39% of those areas, and at 0.33 the placer gave the added width to the
+  lanes and the channels' write logic, 249,000 um\ :sup:`2` at 51%, with the
+  east side at 42%.
 * The channels stay 110 um high. The global route of both trials had no
   overflow, with Metal2 and Metal3 at 44% of their capacity after the
   router's reserve.

@@ -9,10 +9,11 @@ set max_fanout $::env(TIE_MAX_FANOUT)
 set max_distance [expr {round($::env(TIE_MAX_DISTANCE) * $unit)}]
 set tie_masters {sg13g2_tiehi hi sg13g2_tielo lo}
 
-# Groups are formed 20 um inside the distance bound, because legalization
+# Groups are formed 35 um inside the distance bound, because legalization
 # still moves the tie cell and its loads after this step. In the crowded
-# rows beside the order table's pins it moved a tie cell 11.3 um.
-set group_distance [expr {$max_distance - round(20.0 * $unit)}]
+# rows beside the order table's pins it moved a tie cell 11.3 um, and in
+# the 160 MHz grade's upper channel one net grew to 106.8 um (run 40).
+set group_distance [expr {$max_distance - round(35.0 * $unit)}]
 
 # Find the macros and hard placement blockages, grown by the rows cut
 # around the macros. A tie cell set down in one would be legalized to its
