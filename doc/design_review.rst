@@ -522,8 +522,8 @@ to G10).
        and listed with it under ``[[timing.offset]]`` and in the clock
        report's offset registers. The budget of the path is setup at slow
        against hold at fast.
-     - run 37 (``pc_ready`` +0.234 ns after the tree); the grade's
-       signed-off timing
+     - run 41: ``pc_ready`` to the stall flop +0.223 ns at slow on
+       the signed-off layout, hold met at fast; run 37 before it
    * - G2
      - An added stage in every path class would put two or three stages
        into a lane that uses 8 of its 9 cycles, and a register inside the
@@ -533,7 +533,8 @@ to G10).
      - No stage is added. The loops stay single-cycle and are closed by
        placement and repair.
      - the bench's latency goals (7 and 8 cycles) and throughput (616.9 M
-       line-tones/s at 6.25 ns); loop classes in runs 37 and 38
+       line-tones/s at 6.25 ns); the loop classes by stage in run 41
+       (bit extractor +0.065 ns, trellis state +1.799 ns signed off)
    * - G3
      - The fixed outline holds the grade only while its frozen netlist
        fills the core to 54% or less, and release 1.3's freeze netlist
@@ -541,8 +542,8 @@ to G10).
      - medium
      - The grade adds no logic. Its frozen netlist is counted as release
        1.3's was: 53.1% with the macros.
-     - run 37 (both counts, against release 1.2's netlist in the same
-       flow); ``check_floorplan``
+     - runs 37 and 41 (both counts, against release 1.2's netlist in the
+       same flow); ``check_floorplan``
    * - G4
      - At 160 MHz the 65% share gives the precoder 4.06 ns for its wire
        and first multiply, not 4.64 ns. Neither block's sign-off sees a
@@ -570,8 +571,8 @@ to G10).
      - The applied configuration's registers get no delay cell behind
        their gate, so they launch about 0.68 ns earlier at slow, and the
        specification's budgets give gate enables their own row.
-     - run 38 (the same classes after the tree and at global route); the
-       grade's signed-off timing
+     - run 38 (the same classes after the tree and at global route); run
+       41, the enables at +0.065 ns signed off
    * - G7
      - The precoder outputs have 1.98 ns from the clock at the pin, and
        release 1.2's output register already drove ``pc_*`` up to 2.01 ns
@@ -580,7 +581,8 @@ to G10).
      - medium
      - The output paths are judged on the routed and extracted layout,
        and the branch is shortened if they miss.
-     - run 38; sign-off ``timing`` (output setup at slow)
+     - run 38 (+0.278 ns routed); run 41, +0.275 ns signed off, outputs
+       driven 1.18 to 1.70 ns after the pin edge
    * - G8
      - The grade's section of the specification linked to a section on
        its clock tree that did not exist.

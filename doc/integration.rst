@@ -488,6 +488,94 @@ views, named ``dmt_encoder_l12.*``, to ``build/views/dmt_encoder_l12``.
 ``make check-views`` found all 1,984 port arcs within 3 ps of flat timing at
 both corners, the worst 1.61 ps, on ``pc_tone`` [11].
 
+The 160 MHz grade
+-----------------
+
+The 160 MHz grade of the 16-line part is the same block, ``dmt_encoder``,
+for a chip whose precoder runs from a 160 MHz compute clock. It drops into
+release 1.3's place: the outline, every pin (name, layer and rectangle),
+the TopMetal1 straps and the feed points are release 1.3's, so your
+floorplan, pin assignment and TopMetal2 grid stay as they are. ``make
+check-pins`` compares the grade's abstract with a table written from
+release 1.3's (``eco/release_1_3_pins.txt``), all 672 pin shapes and the
+size. Its figures are those of run 41 (commit 22ac7f1), and its views are
+in ``build/views/dmt_encoder_f160`` after ``make views
+PART=dmt_encoder_f160 VARIANT=eco``: ``dmt_encoder_f160.gds``, ``.lef``,
+``.v``, ``_func.sdc``, ``_shift.sdc``, ``_slow.lib`` and ``_fast.lib``
+(library ``dmt_encoder_f160_slow`` and ``dmt_encoder_f160_fast``, cell
+``dmt_encoder``) and the SPEF at both corners.
+
+Software tells the grades apart by ``REVISION``: 0x0000_0180 on the 160 MHz
+grade, 0x0000_0103 on release 1.3, with the same ``ID``. The function is
+release 1.3's (Chertan-DMTE interface, ``REVISION``).
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 160 MHz (6.25 ns) and ``fabric_clk`` at 80 MHz (12.5 ns),
+divided 2:1 from the same source with rising edges aligned, and shift at
+25 MHz on both pins as before.
+
+=========================================  ==================  ==================
+Clock pins                                 Slow (ns)           Fast (ns)
+=========================================  ==================  ==================
+``clk``, all registers                     0.39, 2.93, 3.72    0.18, 1.18, 1.45
+``clk``, precoder output register and      0.39 to 0.99        0.18 to 0.43
+stall flop
+``clk``, SRAMs                             2.33 to 2.71        0.94 to 1.10
+``fabric_clk``, registers                  2.72, 3.08, 3.24    1.08, 1.25, 1.32
+=========================================  ==================  ==================
+
+The ``fabric_clk`` mean lies 0.15 ns after the ``clk`` mean at the slow
+corner and 0.07 ns after it at the fast one. Port registers lie within
+0.31 ns of their clock's mean.
+
+Port timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each interface keeps its share of the shorter period.
+
+=====================  ==================================  =====================
+Ports                  Reference                           Outside the block
+=====================  ==================================  =====================
+``pc_*``               ``clk`` at the block pin            4.063 ns of 6.25 ns,
+                                                           each way
+``fr_*``               ``clk``, mean arrival at the        2.813 ns (45%)
+                       block's registers
+``s_axil_*``, ``irq``  ``fabric_clk``, mean arrival at     6.25 ns (50% of
+                       the block's registers               12.5 ns)
+=====================  ==================================  =====================
+
+The precoder's wire and first multiply must fit in 4.06 ns at the slow
+corner, not the 4.64 ns of the 140 MHz parts, because the precoder
+registers nothing before that multiply. A precoder built for 4.64 ns fails
+at 160 MHz by 0.58 ns, and neither block's sign-off sees it, so check it in
+the chip's timing. The block drives ``pc_*`` between 1.18 and 1.70 ns after the
+``clk`` edge at the pin at the slow corner, with 20 fF and 5% on-chip
+variation, and between 0.47 and 0.72 ns at the fast corner. It takes
+``pc_ready`` up to 4.063 ns after that edge.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+At 160 MHz and full load sign-off's power check gives 75.0 mW, about 62.5
+mA per rail at 1.2 V, of which the SRAMs' 31.8 mW is an estimate from
+their typical model. With the supply fed only at release 1.3's TopMetal2
+crossings (``signoff/dmt_encoder_f160.feed.toml``, the same points as the
+16-line part's), the worst static drop is 0.068% (0.811 mV, ``VSS``),
+inside the 0.5% kept for the block. Standard-cell power from the bench's
+activity on the netlist is 7.3% of full load at idle and 36.4% at quarter
+load (lines 0, 4, 8 and 12), of 46.12 mW at full load, typical corner.
+
+Scan and spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight chains have 594 or 595 registers each, spare flops included,
+with three lock-up latches. The grade has 40 spare clusters of
+888 cells (13,601 um\ :sup:`2`), laid for a reach of 196 um
+(an eighth of 6.25 ns), against 35 clusters on release 1.3. Every
+register has a spare flop of its own clock within 182 um.
+
 Open items
 ----------
 

@@ -743,10 +743,11 @@ Static IR drop                         0.5% per rail for the block, fed at
                                        the chip's TopMetal2 crossings
 =====================================  =======================================
 
-No stage was added for the grade. The trial placements closed every
-register path class with the latencies of release 1.3, so the lane latency
-stays 7 cycles and the block latency 8, and the bit extractor's fill level
-and the trellis state keep their single-cycle loops.
+No stage was added for the grade. The signed-off layout closes every
+path class with the latencies of release 1.3 (see the table below), so the
+lane latency stays 7 cycles and the block latency 8, and the bit
+extractor's fill level and the trellis state keep their single-cycle
+loops.
 
 Timing budgets at 6.25 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -793,35 +794,42 @@ Clock gate enables          6.04 ns less the gate's setup and the time by
 Macro input hold            as at 140 MHz: up to 1.04 ns at the slow corner
                             and 0.45 ns at the fast one, made up by the write
                             registers' later clock and delay cells inside the
-                            pins' negative setup
+                            pins' negative setup. With the macro clocks 0.2
+                            to 0.6 ns ahead of the mean, the repair put 237
+                            delay cells at the macro inputs (207 on bank
+                            write data, 30 on addresses), against 184 on
+                            release 1.2
 ==========================  ====================================================
 
-The worst path of each class, at the slow corner, in ns. Placement is timed
-with ideal clocks and the flow's estimate (run 37), the tree with
-propagated clocks (run 38, the ``skew`` variant, which became the flow), and
-the signed-off layout on its extraction (run 39):
+The worst path of each class at the slow corner on the signed-off build
+(run 41), in ns. Placement is timed with ideal clocks and the flow's
+estimate, the tree with propagated clocks and placement parasitics, and the
+signed-off layout on its extraction:
 
 =====================  ===========  ===========  ===========
 Class                  Placement    Tree         Signed off
 =====================  ===========  ===========  ===========
-Bank and order read    +0.168       +0.732       +0.612
-``pc_ready``           -0.210       +0.233       +0.300
-Precoder outputs       +0.784       +0.104       +0.277
-Multiply and round     +0.489       +0.029       +0.625
-Trellis state          +2.176       +1.925       +1.797
-Bit extractor          +0.273       +0.246       +0.051
-QAM mapper             +1.685       +1.092       +1.134
-Read side (reorder     +0.885       +0.477       +0.457
+Bank and order read    +0.168       +0.671       +0.563
+``pc_ready``           +0.289       +0.205       +0.223
+Precoder outputs       +1.034       +0.162       +0.275
+Multiply and round     +0.210       +0.494       +0.705
+Trellis state          +2.278       +1.925       +1.799
+Bit extractor          +0.216       +0.132       +0.065
+QAM mapper             +1.798       +1.062       +1.170
+Read side (reorder     +0.662       +0.284       +0.477
 select, output
 register)
-Lane control           +0.338       +0.396       +0.551
-Control                +0.500       +0.479       +0.535
+Lane control           +0.419       +0.421       +0.442
+Control                +0.466       +0.491       +0.556
 =====================  ===========  ===========  ===========
 
 The bit extractor's worst path is a payload gate's enable, reached from the
 block tracker's ``fresh`` flag through the lane's checks of its lines. The
-fill level's own loop (``word_count``) keeps more. ``pc_ready`` reads low at
-placement only because its capture flop is timed there with an ideal clock.
+fill level's own loop (``word_count``) keeps more. Before the applied
+configuration's registers lost their delay cell, the same enables read
+-0.062 ns after the tree and -0.593 ns at global route (run 38). The
+precoder outputs lose their margin to the early branch's insertion once the
+tree is built, and get part of it back once routed.
 
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -835,13 +843,14 @@ placed database.
 
 The frozen netlist fits the outline. Counted as release 1.3's freeze
 netlist was counted, synthesized logic with its scan flops, scan-only cells
-and tie cells, it takes 489,195 um\ :sup:`2`, which with the macros' 435,556
-um\ :sup:`2` fills 53.1% of the 1,740,572 um\ :sup:`2` core, against 53.1% for
-release 1.2's netlist in the same flow. Synthesis at 6.25 ns adds 503
-um\ :sup:`2` of logic over release 1.2's. With the spare clusters and the
-placement's repair buffers the placed cells take 527,437 um\ :sup:`2`, 55.3%,
-against 55.1% for release 1.2's netlist placed by the same flow. Nothing was
-added to the RTL for the grade, so there was no area to recover.
+and tie cells, it takes 489,311 um\ :sup:`2` at placement (run 41), which
+with the macros' 435,556 um\ :sup:`2` fills 53.1% of the 1,740,572
+um\ :sup:`2` core, against 53.1% for release 1.2's netlist in the same flow.
+Synthesis at 6.25 ns adds about 500 um\ :sup:`2` of logic over release
+1.2's. With the spare clusters and the placement's repair buffers the placed
+cells take 527,825 um\ :sup:`2`, 55.3%, against 55.1% for release 1.2's
+netlist placed by the same flow. Nothing was added to the RTL for the
+grade, so there was no area to recover.
 
 The sizes are derived from the grade's own trial placements:
 
@@ -865,8 +874,8 @@ nearest to its read-data pin, 192 registers, the farthest 27 um from its
 pin, and the precoder's output register flops and the stall flop are set
 down beside their pins (``flow/capture_place.tcl``,
 ``flow/port_place.tcl``). The spare clusters follow `Spare cells`_ with the
-reach of an eighth of 6.25 ns, 196 um instead of 233, which asks for 39
-clusters (13,329 um\ :sup:`2`, 2.5% of the placed cells). Any cluster with a
+reach of an eighth of 6.25 ns, 196 um instead of 233, which asks for 40
+clusters (13,601 um\ :sup:`2`, 2.6% of the placed cells at placement). Any cluster with a
 ``fabric_clk`` register within the reach takes a spare flop on each clock,
 as the north band's clusters do, because the placement pulled one control
 register 229 um from the nearest north cluster.
@@ -876,23 +885,23 @@ Clock tree of the grade
 
 The tree has the 16-line part's structure. The stages that a lane's stage
 register passes, with their delays at the slow corner on the signed-off
-layout (run 39, ``g_lane`` [3]'s rounding register):
+layout (run 41, ``g_lane`` [3]'s rounding register):
 
 =========================================  ==========  =====================
 Stage                                      Delay (ns)  Cells
 =========================================  ==========  =====================
-Pin and the buffer at the pin              0.19        ``sg13g2_buf_16``
-Trunk to the gates, groups and macros      1.45        six levels of
+Pin and the buffer at the pin              0.18        ``sg13g2_buf_16``
+Trunk to the gates, groups and macros      1.37        six levels of
                                                        ``sg13g2_buf_4``
-Lane's root clock gate                     0.22        ``sg13g2_slgcp_1``
-Gate's tree to the stage gates             0.48        two buffer levels
-Stage clock gate                           0.22        ``sg13g2_slgcp_1``
-Leaf tree to the registers                 0.32        two buffer levels
-Register                                   2.88
+Lane's root clock gate                     0.26        ``sg13g2_slgcp_1``
+Gate's tree to the stage gates             0.41        two buffer levels
+Stage clock gate                           0.19        ``sg13g2_slgcp_1``
+Leaf tree to the registers                 0.33        two buffer levels
+Register                                   2.75
 =========================================  ==========  =====================
 
-The mean insertion of the ``clk`` registers is 3.02 ns and the latest
-3.93 ns. The trunk has one level more than the 12-line part's, because it
+The mean insertion of the ``clk`` registers is 2.93 ns and the latest
+3.72 ns. The trunk has one level more than the 12-line part's, because it
 drives more gates, groups and macros.
 
 Three branches are set apart from that balance:
@@ -900,17 +909,18 @@ Three branches are set apart from that balance:
 * The precoder output register and the stall flop hang on the early branch,
   a ``sg13g2_buf_16`` beside the pin and one at the sinks' centre, with the
   output register's own leaf buffers along the east edge. They are clocked
-  0.36 to 0.95 ns after the pin at slow (0.16 to 0.42 ns at fast), inside
+  0.39 to 0.99 ns after the pin at slow (0.18 to 0.43 ns at fast), inside
   the 1.1 ns that the output budget allows.
-* The macro clock pins wait one delay cell each and arrive 2.40 to 2.69 ns
-  after the pin at slow, 0.34 to 0.62 ns ahead of the registers' mean, so
+* The macro clock pins wait one delay cell each and arrive 2.33 to 2.71 ns
+  after the pin at slow, 0.22 to 0.61 ns ahead of the registers' mean, so
   the bank and order-table reads gain that much, and the banks' write
   registers, clocked later, ask for fewer hold cells.
 * The applied configuration's registers on ``fabric_clk`` wait no delay
   cell behind their gate (fault G6).
 
-The ``fabric_clk`` root waits behind a chain of buffers until its mean,
-3.07 ns, lies 0.05 ns after the ``clk`` mean at slow and 0.01 ns after it
-at fast, since every path between the two is timed in one ``clk`` period.
-Port registers lie within 0.31 ns of their clock's mean at slow, against
-the 0.5 ns that sign-off allows.
+The ``fabric_clk`` root waits behind a chain of buffers, set from the
+tree's estimate, so that its mean matches the ``clk`` mean, since every path
+between the two is timed in one ``clk`` period. On the routed layout it is
+3.08 ns, 0.15 ns after the ``clk`` mean at slow and 0.07 ns after it at
+fast. Port registers lie within 0.31 ns of their clock's mean at slow,
+against the 0.5 ns that sign-off allows.

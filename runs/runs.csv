@@ -31,3 +31,9 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 34-l12-first-signoff,2026-12-21,d218589,make signoff (12-line part; eco variant; SIGNOFF PASS; cell breakdown failed),0.170,0.000,0.042,0,0,434549,24367
 35-l12-release-1-0,2026-12-21,3a0edc2,make signoff (12-line part; eco variant; SIGNOFF PASS),0.170,0.000,0.042,0,0,434549,24367
 36-l16-releases-rebuilt,2026-12-21,95f6cc8,make release-1.2 and release-1.3 (GDS digests equal) and signoff of the 16-line sources on release 1.3 (SIGNOFF PASS),0.369,0.000,0.077,0,0,565512,32475
+37-f160-trials,2026-12-21,worktree,clock tree (160 MHz grade; two placements and two trees; figures of the second placement),-0.210,-0.210,-0.284,0,,527437,30178
+38-f160-routed-trial,2026-12-21,worktree,routed (160 MHz grade; variant base routed and extracted; variant skew to global route),-0.303,-1.089,0.083,0,0,,
+39-f160-first-signoff,2026-12-21,a50121c,make signoff (160 MHz grade; eco variant; SIGNOFF FAIL on clocks; pins differ from release 1.3),0.051,0.000,0.065,0,0,575346,33184
+40-f160-tie-distance,2026-12-21,9fff424,make signoff stopped after detailed placement (tie net 106.8 um),,,,,,,
+41-f160-release-1-0,2026-12-21,22ac7f1,make signoff (160 MHz grade; eco variant; SIGNOFF PASS; every project check passed),0.065,0.000,0.061,0,0,575856,33217
+42-releases-beside-f160,2026-12-21,a50121c to 3b970e3,make release-1.3 and release-l12-1.0 (GDS digests equal) and signoff of the 16-line sources on release 1.3 (SIGNOFF PASS),0.369,0.000,0.077,0,0,565512,32475

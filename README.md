@@ -7,24 +7,28 @@ to its QAM constellation and scale it by its gain. Two-port 256x32 SRAMs,
 one a lane, double-buffer blocks of 32 tones, a 64x64 SRAM holds the line
 order of each 64-tone group, and the read side sends one tone of all lines
 every four cycles to the crosstalk precoder on a 128-bit valid/ready bus.
-It is hardened flat on IHP SG13G2 at 140 MHz.
+It is hardened flat on IHP SG13G2 at 140 MHz, and at 160 MHz as a second
+grade.
 
-Two parts are built from the same sources: `dmt_encoder`, the 16-line part
-with four lanes, and `dmt_encoder_l12`, the 12-line part with three lanes
-for a 12-port card. Each part's top (`rtl/dmt_encoder.sv`,
-`rtl/dmt_encoder_l12.sv`) sets its `LANES`, `ID` and `REVISION`, and its
-flow settings are in `flow/parts/`.
+Three builds come from the same sources: `dmt_encoder`, the 16-line part
+with four lanes; `dmt_encoder_l12`, the 12-line part with three lanes for a
+12-port card; and `dmt_encoder_f160`, the 16-line part's 160 MHz grade, the
+same top `dmt_encoder` closed at 6.25 ns in release 1.3's outline and pins.
+Each part's top (`rtl/dmt_encoder.sv`, `rtl/dmt_encoder_l12.sv`) sets its
+`LANES`, `ID` and `REVISION`; the grade's design file `design_f160.json`
+sets `DMT_GRADE_MHZ` = 160, which changes only `REVISION`. Flow settings
+are in `flow/parts/`.
 
-![12-line part, cells by unit](doc/images/layout_l12.png)
+![160 MHz grade, cells by unit](doc/images/layout_f160.png)
 
-The picture is the layout of the 12-line part's release 1.0 (run 35) with
-every cell coloured by unit, drawn by `make unit-image
-PART=dmt_encoder_l12 VARIANT=eco`. The four SRAM macros (dark grey) stand
-in a column with bank 2 on the south edge, lanes 0 to 2 (blue, cyan,
-green) lie to the west, the read side (red) to the east, and the order
-table (purple) and the control registers (orange) in the north band. The
-26 spare clusters are drawn black. `doc/images/layout.png` is the 16-line
-part's release 1.3 (run 31).
+The picture is the layout of the 160 MHz grade (run 41) with every cell
+coloured by unit, drawn by `make unit-image PART=dmt_encoder_f160
+VARIANT=eco`. The five SRAM macros (dark grey) stand in a column at 0.3 of
+the width, lanes 0 to 3 (blue, cyan, green, olive) lie to the west, the
+read side (red) to the east, and the order table (purple) and the control
+registers (orange) in the north band; the spare clusters are drawn black.
+`doc/images/layout_l12.png` is the 12-line part's release 1.0 (run 35) and
+`doc/images/layout.png` the 16-line part's release 1.3 (run 31).
 
 ## Parts and releases
 
@@ -35,31 +39,56 @@ part's release 1.3 (run 31).
 | `dmt_encoder` | 1.2 | dac5c69 | 28 | All layers: the `REVISION` register (0x0102) from tie pairs, and 35 clusters of spare cells |
 | `dmt_encoder` | 1.3 | 0b480c4 | 31 | Metal and via layers only, on release 1.2: `BLOCKS_SENT` counts a block once the precoder has taken its last beat, `ERROR` [13] `REPLACED` with `IRQ_ENABLE` [13], `REVISION` 0x0103 |
 | `dmt_encoder_l12` | 1.0 | 3a0edc2 | 35 | Three lanes and three banks in an outline of its own, with release 1.3's function, `ID` 0x444D_3132, `REVISION` 0x0100 |
+| `dmt_encoder_f160` (160 MHz grade of `dmt_encoder`) | 1.0 | 22ac7f1 | 41 | Release 1.3's function, outline and pins at 6.25 ns, `REVISION` 0x0180 |
 
 `doc/interface.rst` lists which `REVISION` values carry which function on
 each part.
 
 ## Status
 
-The 12-line part `dmt_encoder_l12` is **signed off** as its release 1.0.
-Run 35, a `make signoff` of commit 3a0edc2 from a clean checkout and an
+The 160 MHz grade `dmt_encoder_f160` is **signed off** as its release 1.0.
+Run 41, a `make signoff` of commit 22ac7f1 from a clean checkout and an
 empty build folder, gave SIGNOFF PASS (29 checks passed; `frozen`,
 `rebuilt`, `levels`, `faults` and `record` not applicable), and every
-project check passed. `signoff run signoff/dmt_encoder_l12.toml -D
-variant=eco --release` on that build gave SIGNOFF PASS with 30 checks
-passed, `record` among them.
+project check passed, the pin comparison with release 1.3 among them (all
+672 pin shapes and the outline equal). `signoff run
+signoff/dmt_encoder_f160.toml -D variant=eco --release` on that build gave
+SIGNOFF PASS with 30 checks passed, `record` among them. No RTL stage was added: the grade's logic is release
+1.3's, with `REVISION` 0x0180, and its latencies stay 7 and 8 cycles.
 
-The 16-line part stays as released: release 1.3 is signed off (run 31), and
-its figures below are unchanged. The sources here carry release 1.3's
-function for the 16-line part. In run 35, `make check-release-source`
-proved the 16-line top sequentially equivalent to release 1.3's RTL
-(release 1.2's sources with `eco/release_1_3.patch`) with Yosys:
-`Equivalence successfully proven`, 15,528 `$equiv` cells. In run 36,
-`signoff run signoff/dmt_encoder.toml`, which judges these sources against
-release 1.3's layout as `make release-1.3` rebuilt it, gave SIGNOFF PASS
-with 30 checks passed, `rtl`, `gatesim` and `frozen` among them, and
-`--release` SIGNOFF PASS with 31. The bench,
-coverage and mutants of both parts run in CI.
+The 12-line part `dmt_encoder_l12` is signed off as its release 1.0 (run
+35, commit 3a0edc2), and the 16-line part as its release 1.3 (run 31,
+commit 0b480c4); their figures below are unchanged. In run 41 `make
+check-release-source` proved the 16-line top sequentially equivalent to
+release 1.3's RTL (15,528 `$equiv` cells) and the 12-line top to its
+release 1.0's (12,625). In run 42, beside the grade's run, `make
+release-1.3` and `make release-l12-1.0` rebuilt both releases from their
+commits with every GDS digest equal to its record, and `signoff run
+signoff/dmt_encoder.toml`, which judges these sources against the rebuilt
+release 1.3, gave SIGNOFF PASS with 31 checks passed, `rtl`, `gatesim`,
+`frozen` and `record` among them, and `--release` SIGNOFF PASS with 31.
+
+### 160 MHz grade against its targets
+
+| Target (slow corner, 1.08 V, 125 C, 5% OCV) | Required | Release 1.0, run 41 |
+|---|---|---|
+| Compute clock, setup | 160 MHz, WNS >= 0 | +0.065 ns at slow (+0.893 typical, +1.260 fast) |
+| Hold, both modes | >= 0 at slow, typical and fast | +0.241 ns slow, +0.135 typical, +0.076 fast; shift +0.061 fast |
+| Clock slew, port-register skew | 150 ps, 0.5 ns | 95.8 ps; 0.313 ns |
+| Precoder bus | 4.063 ns outside (65%), against the clock at the pin | outputs driven 1.18 to 1.70 ns after the pin edge; `pc_ready` +0.223 ns |
+| Throughput | >= 445.312 M line-tones/s | 616.9 |
+| Lane latency, block latency | <= 9 cycles | 7, 8 |
+| Idle standard-cell power | <= 15% of full load | 7.3% (3.35 of 46.12 mW, typical corner) |
+| Quarter-load standard-cell power (lines 0, 4, 8, 12) | <= 40% of full load | 36.4% (16.77 mW) |
+| Flops behind clock gates | >= 90% | 97.6% (4,646 of 4,758, spares included) |
+| Outline and pins | release 1.3's, die at most 1,823,454 um2 | 1,646.4 x 1,107.54 um; all 672 pin shapes equal to release 1.3's |
+| Utilization at RTL freeze | <= 54% | 53.1% (frozen netlist and macros; 55.3% with spares and placement repair) |
+| Signal layers | Metal1 to Metal5, TopMetal2 unused | met |
+| Static IR drop | <= 0.5% per rail for the block, fed at the chip's TopMetal2 crossings | 0.068% (0.811 mV) on VSS, 0.062% on VDD |
+| Placed cells | about 33,000 (an estimate) | 33,217, 888 of them spare cells |
+| DRC, LVS | clean | 0 DRC violations (862 rules), LVS clean |
+| Coverage | 90% lines and branches | 100% lines, 100% branches |
+| Mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 18 of 20 in control (90%) |
 
 ### 12-line part against its targets
 
@@ -109,6 +138,40 @@ row with its cause; it is empty.
 
 ### Closed
 
+- The 160 MHz grade: the same RTL as release 1.3 with only `REVISION`
+  changed, behind the top's `GRADE_MHZ` parameter, whose default keeps the
+  140 MHz parts' logic (both proofs in `make check-release-source`, run in
+  CI). No stage was added; the worst paths by class at placement, after
+  the tree and signed off are in the specification (section Timing budgets
+  at 6.25 ns).
+- The grade's frozen netlist fills 53.1% of release 1.3's core, counted as
+  release 1.3's freeze netlist was (runs 37 and 41).
+- The grade's pins, outline and straps are release 1.3's:
+  `scripts/check_pins.sh` compares the abstract with a table written from
+  release 1.3's (`make release-1.3-pins`), after `make signoff` and in CI
+  on the placed database, and failed on a pin moved by 0.42 um and on run
+  39's layout.
+- The grade's review: G1 to G5 on the plan and G6 to G10 from a reviewer
+  before the full flow, each with its fix and the run that covers it
+  (`doc/design_review.rst`). The stall flop rides the early branch (G1),
+  the applied configuration's registers launch without a delay cell (G6),
+  and the block's IR share of 0.5% is a goal of the grade's sign-off (G5).
+- The `main_valid` mutant (lane 0's `main_valid` without its reset) is
+  proved equivalent from reset in functional mode: `make prove-main-valid`
+  closes a Yosys induction on a miter of the lane and its mutant, and one
+  of the block tracker's handling of the lanes' start fields, and fails as
+  it must on `main_valid` stuck at 1 (runs 41 and CI). The step from the
+  lane and the tracker to the whole top is an argument, not a machine
+  check, and a reset pulse in scan test mode with no clock edge inside it
+  is not covered.
+- The 12-line part's release 1.0 is rebuilt from its commit by `make
+  release-l12-1.0`, as the 16-line releases are, since the grade changed
+  shared flow scripts. Run 42 rebuilt it, and release 1.3, with both GDS
+  digests equal to their records.
+- CI (`.ci/run`) in a fresh clone with an empty HOME: 13 passed, 0 failed,
+  in 16 minutes 26 seconds (commit 22ac7f1), the grade's bench, coverage,
+  mutants and flow through placement with its pin comparison among them.
+
 - The 12-line part's function: three beats a tone with `pc_valid` low in
   the fourth cycle, order words with positions 12 to 15 ignored and a field
   naming a line 12 to 15 sent as a zero sample (design review D1), its own
@@ -137,8 +200,6 @@ row with its cause; it is empty.
   with release 1.2 rebuilt inside it), and every GDS digest equals its
   record (`check-release-1.2: GDS digest equals release 1.2's`,
   `check-release-1.3: GDS digest equals release 1.3's`, run 36).
-- CI (`.ci/run`) in a fresh clone with an empty HOME: 7 passed, 0 failed,
-  in 7 minutes 21 seconds (commit 95f6cc8).
 
 ### Open
 
@@ -155,10 +216,19 @@ row with its cause; it is empty.
 - The 12-line part's IR feed points assume the 16-line card's TopMetal2
   grid (10 um straps every 100.8 um); a 12-port card with another grid
   needs `make chip-feed PART=dmt_encoder_l12` with its pitch and offset.
-- The `main_valid` mutant of lane 0 survives on both parts; reasoning, not
-  a proof, finds it out of reach (a compute reset clears the state that
-  would expose it). On the 16-line part two more survive, as in release
-  1.3.
+- The `main_valid` mutant still counts as a survivor in sign-off's mutant
+  check, which does not read the project's proof. Two more survive on the
+  16-line part and the grade, as in release 1.3.
+- The grade's tightest paths are the lanes' payload gate enables, +0.065 ns
+  at slow, reached from the block tracker's `fresh` flag through the
+  lanes' checks of their lines; the precoder outputs keep +0.275 ns of
+  their 1.98 ns window.
+- The grade's `fabric_clk` mean lies 0.15 ns after the `clk` mean on the
+  routed layout at slow, because its root delay is set from the tree's
+  estimate; every path between the clocks met.
+- The grade's quarter load at 36.4% and idle at 7.3% rest on the bench's
+  activity, like the 140 MHz parts', and its SRAM power on their typical
+  model.
 - Release 1.3 changes Metal1 to Metal5 and Via1 to Via4; the aim of
   changing Metal1 to Metal3 and Via1 to Via2 only was not met
   (`runs/31-release-1-3.rst`).
@@ -184,7 +254,8 @@ row with its cause; it is empty.
 
 | Part and release | How to rebuild it |
 |---|---|
-| `dmt_encoder_l12` 1.0 | Check out 3a0edc2 and run `make signoff` (the flow to the repaired layout, views, `signoff` with `--record` and every project check). Its GDS digest, with the stream's dates zeroed, is in `eco/dmt_encoder_l12_release_1_0.gds.sha256` (`e172b85d...ecca3243`) |
+| `dmt_encoder_f160` 1.0 | `make signoff` here, at commit 22ac7f1 or later with the same flow (the grade's flow to the repaired layout, views, `signoff` with `--record`, every project check, the pin comparison and the release-source proofs). Its GDS digest, with the stream's dates zeroed, is in `eco/dmt_encoder_f160_release_1_0.gds.sha256` (`eb1abfdf...07472173`) |
+| `dmt_encoder_l12` 1.0 | `make release-l12-1.0` here: a tree of commit 3a0edc2 in `build/release-l12-1.0`, built to its repaired GDS and held to `eco/dmt_encoder_l12_release_1_0.gds.sha256` (`e172b85d...ecca3243`). Its sign-off is that commit's `make signoff` |
 | `dmt_encoder` 1.3 | `make release-1.3` here: a tree of commit 0b480c4 in `build/release-1.3`, release 1.2 rebuilt inside it, the metal-only change, and the GDS held to `eco/release_1_3.gds.sha256`. Its sign-off is that commit's `make signoff` |
 | `dmt_encoder` 1.2 | `make release-1.2` here: a tree of commit dac5c69 in `build/release-1.2`, built to its repaired GDS and held to `eco/release_1_2.gds.sha256`. Its sign-off is that commit's `make signoff` |
 | `dmt_encoder` 1.0, 1.1 | Check out 799ad0e or 6d6d492 and run `make signoff` |
@@ -194,12 +265,14 @@ made with, since the router repeats exactly only at a fixed count.
 
 ## Using the repository
 
-Every flow target takes `PART=dmt_encoder` (the default) or
-`PART=dmt_encoder_l12`.
+Every flow target takes `PART=dmt_encoder` (the default),
+`PART=dmt_encoder_l12` or `PART=dmt_encoder_f160`. The 16-line part's own
+layouts come only from its release commits; the flow here is the grade's
+and the 12-line part's.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, as CI runs it (`.ci/run`): the model's known-answer test, `signoff run --only lock,design,bench,coverage,mutants` for the 12-line part and `--only design,bench,coverage,mutants` for the 16-line part, the equivalence of the 16-line sources with release 1.3, the 12-line part's flow through placement with its floorplan and scan check, `signoff run --early` on its placed database, and the four-state reset check of its synthesized netlist |
+| `make ci` | The test command, as CI runs it (`.ci/run`): the model's known-answer test, `signoff run --only lock,design,bench,coverage,mutants` for the grade and the 12-line part and `--only design,bench,coverage,mutants` for the 16-line part, the `main_valid` proof, the release-source proofs, the grade's and the 12-line part's flows through placement with their floorplan and scan checks, `signoff run --early` on each placed database, the four-state reset check of each synthesized netlist, and the grade's pins against release 1.3's |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement with the capture and output registers at their pins, spare clusters, first chain stitching, tie sharing, and the layout and congestion pictures |
 | `make final` | Clock trees, chains stitched again along the tree, routing, fill and GDS |
 | `make eco` | Post-route repair of slew, capacitance, setup and hold at the routed extraction, new routes for the changed nets, fill and GDS, as the flow variant `eco` |
@@ -207,9 +280,11 @@ Every flow target takes `PART=dmt_encoder` (the default) or
 | `make unit-image` | The picture above, from the final database |
 | `make views`, `make check-views` | Hand-off views in `build/views/PART`, and their check against flat timing |
 | `make chip-feed` | The IR check's feed points (`signoff/PART.feed.toml`) where the chip's TopMetal2 grid crosses the straps |
-| `make check-release-source` | Proves the 16-line top of these sources sequentially equivalent to release 1.3's RTL |
-| `make release-1.2`, `make release-1.3` | Rebuild a release of the 16-line part from its commit and check its GDS digest |
-| `make signoff` | Signs off the 12-line part from an empty build folder and runs `make check-release-source` |
+| `make check-release-source` | Proves the 16-line top of these sources sequentially equivalent to release 1.3's RTL and the 12-line top to its release 1.0's |
+| `make release-1.2`, `make release-1.3`, `make release-l12-1.0` | Rebuild a release from its commit and check its GDS digest |
+| `make check-pins`, `make check-placed-pins` | The grade's abstract, or its placed database's, against release 1.3's pin table; `make release-1.3-pins` writes the table from the rebuilt release 1.3 |
+| `make prove-main-valid` | The proof that the `main_valid` mutant is equivalent from reset in functional mode, and its failure on a wrong variant |
+| `make signoff` | Signs off the 160 MHz grade from an empty build folder, compares its pins with release 1.3's and runs `make check-release-source` |
 
 `build/` may be a link to a scratch folder.
 
@@ -242,6 +317,8 @@ part from `PART` and was seen to fail once on a bad input.
 | `scripts/release_equiv.tcl` | Sequential equivalence of two RTL trees, registers matched by name, macros and clock gates cut at their pins | the 16-line top with `REVISION` 0x0107 (3 unproven cells at bit 2) |
 | `flow/checks.tcl` | After detailed placement: no net named like a cell; every logic cell within the spare reach | run 27's final database, with 140 such nets |
 | `flow/spares.tcl` | Every register with a spare flop of its own clock within the reach | the 12-line north band with every spare flop on `clk` (a `fabric_clk` register out of reach) |
+| `scripts/check_pins.sh`, `scripts/lef_pins.py` | Every pin shape (name, layer, rectangle) and the outline of an abstract against release 1.3's table | release 1.3's abstract with `pc_data[0]` moved by 0.42 um; run 39's grade layout (260 lines) |
+| `scripts/prove_main_valid_reset.tcl` | The `main_valid` mutant equivalent from reset in functional mode (Yosys induction on the lane and the block tracker) | `main_valid` stuck at 1 (outputs differ within 8 cycles); a tracker harness that also masked `block_banked` |
 | `scripts/check_views.tcl` | Every port arc of the Liberty views against flat timing of the routed block, within 3 ps | a slow view with the setup of `pc_ready` raised by 50 ps; a hold arc deleted |
 
 The design is one flat level, so flat timing across a hierarchy does not
@@ -249,8 +326,8 @@ arise.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan, clocking and budgets, and a section on the 12-line part.
-- `doc/interface.rst`: everything seen at the ports and registers, for both parts.
-- `doc/integration.rst`: pins, power, clocks, port timing, resets, scan and the hand-off views, for the chip, for both parts.
-- `doc/design_review.rst`: the reviews of the plan and of the 12-line part, and the tests that cover them.
+- `doc/spec.rst`: the specification, with the floorplan, clocking and budgets, and sections on the 12-line part and the 160 MHz grade.
+- `doc/interface.rst`: everything seen at the ports and registers, for both parts and the grade.
+- `doc/integration.rst`: pins, power, clocks, port timing, resets, scan and the hand-off views, for the chip, for both parts and the grade.
+- `doc/design_review.rst`: the reviews of the plan, of the 12-line part and of the 160 MHz grade, and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
