@@ -28,5 +28,9 @@ parameter and a constraint file whose budgets are shares of the period;
 at 7.142 ns every value equals the old one, and the sign-off of the
 16-line configuration shows it.
 
+The 12-line proof of ``make check-release-source`` is new. It was seen to
+fail on a copy of the sources with the 12-line top's ``REVISION`` set to
+0x0101: ``ERROR: Found 3 unproven $equiv cells in 'equiv_status -assert'``.
+
 Not run here: release 1.2's own rebuild, which ``make release-1.3`` does
 inside its tree.

@@ -314,7 +314,7 @@ part from `PART` and was seen to fail once on a bad input.
 | `scripts/check_lef.tcl` | The abstract: every port's pin on its edge and layer, supplies on TopMetal1 alone, Metal1 to Metal5 obstructed, nothing on TopMetal2 | the flow's own abstract with the strip below the core open; a TopMetal2 obstruction; another part's outline |
 | `scripts/check_ties.tcl` | Every tie net of the final database at most 8 pins within 100 um of its tie cell | the same database with the bound set to 40 um |
 | `scripts/gds_digest.py`, `make check-release-1.2`, `make check-release-1.3` | SHA-256 of a GDS with the stream's dates zeroed, against each release's record | a GDS cut short; run 27's GDS against release 1.2's digest |
-| `scripts/release_equiv.tcl` | Sequential equivalence of two RTL trees, registers matched by name, macros and clock gates cut at their pins | the 16-line top with `REVISION` 0x0107 (3 unproven cells at bit 2) |
+| `scripts/release_equiv.tcl` | Sequential equivalence of two RTL trees, registers matched by name, macros and clock gates cut at their pins | the 16-line top with `REVISION` 0x0107 (3 unproven cells at bit 2); the 12-line top with `REVISION` 0x0101 (3 unproven cells) |
 | `flow/checks.tcl` | After detailed placement: no net named like a cell; every logic cell within the spare reach | run 27's final database, with 140 such nets |
 | `flow/spares.tcl` | Every register with a spare flop of its own clock within the reach | the 12-line north band with every spare flop on `clk` (a `fabric_clk` register out of reach) |
 | `scripts/check_pins.sh`, `scripts/lef_pins.py` | Every pin shape (name, layer, rectangle) and the outline of an abstract against release 1.3's table | release 1.3's abstract with `pc_data[0]` moved by 0.42 um; run 39's grade layout (260 lines) |
