@@ -32,14 +32,14 @@ registers (orange) in the north band; the spare clusters are drawn black.
 
 ## Parts and releases
 
-| Part | Release | Commit | Run | What it is |
-|---|---|---|---|---|
-| `dmt_encoder` | 1.0 | 799ad0e | 20 | The first signed-off design |
-| `dmt_encoder` | 1.1 | 6d6d492 | 26 | Shared tie cells, scan chains along the clock tree, delay cells by gate level, IR fed at the chip's crossings |
-| `dmt_encoder` | 1.2 | dac5c69 | 28 | All layers: the `REVISION` register (0x0102) from tie pairs, and 35 clusters of spare cells |
-| `dmt_encoder` | 1.3 | 0b480c4 | 31 | Metal and via layers only, on release 1.2: `BLOCKS_SENT` counts a block once the precoder has taken its last beat, `ERROR` [13] `REPLACED` with `IRQ_ENABLE` [13], `REVISION` 0x0103 |
-| `dmt_encoder_l12` | 1.0 | 3a0edc2 | 35 | Three lanes and three banks in an outline of its own, with release 1.3's function, `ID` 0x444D_3132, `REVISION` 0x0100 |
-| `dmt_encoder_f160` (160 MHz grade of `dmt_encoder`) | 1.0 | 22ac7f1 | 41 | Release 1.3's function, outline and pins at 6.25 ns, `REVISION` 0x0180 |
+| Part | Grade | Release | Commit | Run | What it is |
+|---|---|---|---|---|---|
+| `dmt_encoder` | 140 MHz | 1.0 | 799ad0e | 20 | The first signed-off design |
+| `dmt_encoder` | 140 MHz | 1.1 | 6d6d492 | 26 | Shared tie cells, scan chains along the clock tree, delay cells by gate level, IR fed at the chip's crossings |
+| `dmt_encoder` | 140 MHz | 1.2 | dac5c69 | 28 | All layers: the `REVISION` register (0x0102) from tie pairs, and 35 clusters of spare cells |
+| `dmt_encoder` | 140 MHz | 1.3 | 0b480c4 | 31 | Metal and via layers only, on release 1.2: `BLOCKS_SENT` counts a block once the precoder has taken its last beat, `ERROR` [13] `REPLACED` with `IRQ_ENABLE` [13], `REVISION` 0x0103 |
+| `dmt_encoder_l12` | 140 MHz | 1.0 | 3a0edc2 | 35 | Three lanes and three banks in an outline of its own, with release 1.3's function, `ID` 0x444D_3132, `REVISION` 0x0100 |
+| `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.0 | 22ac7f1 | 41 | Release 1.3's function, outline and pins at 6.25 ns, `REVISION` 0x0180 |
 
 `doc/interface.rst` lists which `REVISION` values carry which function on
 each part.
