@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Pin table of a LEF abstract: the macro's size, then one line per pin shape."""
-import re
+"""Pin table of a LEF abstract"""
 import sys
 
 
