@@ -169,8 +169,9 @@ row with its cause; it is empty.
   shared flow scripts. Run 42 rebuilt it, and release 1.3, with both GDS
   digests equal to their records.
 - CI (`.ci/run`) in a fresh clone with an empty HOME: 13 passed, 0 failed,
-  in 16 minutes 26 seconds (commit 22ac7f1), the grade's bench, coverage,
-  mutants and flow through placement with its pin comparison among them.
+  in 16 minutes 18 seconds (commit 8c6d385; 16 minutes 26 seconds on
+  22ac7f1), the grade's bench, coverage, mutants and flow through placement
+  with its pin comparison among them.
 
 - The 12-line part's function: three beats a tone with `pc_valid` low in
   the fourth cycle, order words with positions 12 to 15 ignored and a field
