@@ -87,6 +87,24 @@ clock-report:
 	done 2>&1 | tee $(REPORTS)/clock_report.txt
 	test $$(grep -c "^clock_report: port registers within the allowance" $(REPORTS)/clock_report.txt) -eq 2
 
+# Worst setup path of each path class at the slow corner, for the
+# specification's timing budgets: the placed and tree databases on the
+# flow's own estimate (flow/parasitics.tcl), the routed one on its slow
+# extraction. Fails if the worst path of all falls outside the classes.
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(REPORTS)
+	cd $(CURDIR) && STAGE=place DATABASE=$(BASE_RESULTS)/3_place.odb OUT=$(REPORTS)/path_classes_place.txt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(LOGS)/path_classes_place.log 2>&1 \
+	  || { tail -5 $(LOGS)/path_classes_place.log; exit 1; }
+	cd $(CURDIR) && STAGE=cts DATABASE=$(BASE_RESULTS)/4_cts.odb OUT=$(REPORTS)/path_classes_cts.txt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(LOGS)/path_classes_cts.log 2>&1 \
+	  || { tail -5 $(LOGS)/path_classes_cts.log; exit 1; }
+	cd $(CURDIR) && STAGE=routed DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final_slow.spef OUT=$(REPORTS)/path_classes_routed.txt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(LOGS)/path_classes_routed.log 2>&1 \
+	  || { tail -5 $(LOGS)/path_classes_routed.log; exit 1; }
+	@for stage in place cts routed; do sed -n '/^Class/,/^Other/p' $(REPORTS)/path_classes_$$stage.txt | sed "s/^/$$stage: /"; done
+
 # Cells coloured by unit on the final database, for the README.
 unit-image:
 	cd $(CURDIR) && DATABASE=$(RESULTS)/6_final.odb UNIT_MAP=$(REPORTS)/unit_map.txt SPARE_PATCH=$(SPARE_PATCH) openroad -no_init -exit flow/unit_map.tcl
@@ -314,6 +332,7 @@ signoff-checks:
 	DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/cell_breakdown.tcl > $(REPORTS)/cell_breakdown.txt 2>&1 || status=1; \
 	grep "^cell_breakdown:\|^CELL BREAKDOWN" $(REPORTS)/cell_breakdown.txt; \
 	$(MAKE) --no-print-directory unit-image || status=1; \
+	$(MAKE) --no-print-directory path-classes || status=1; \
 	scripts/gds_digest.py $(RESULTS)/6_final.gds | tee $(REPORTS)/gds_digest.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 

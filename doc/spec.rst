@@ -802,34 +802,52 @@ Macro input hold            as at 140 MHz: up to 1.04 ns at the slow corner
 ==========================  ====================================================
 
 The worst path of each class at the slow corner on the signed-off build
-(run 41), in ns. Placement is timed with ideal clocks and the flow's
-estimate, the tree with propagated clocks and placement parasitics, and the
-signed-off layout on its extraction:
+(run 41), in ns, as ``make path-classes PART=dmt_encoder_f160
+VARIANT=eco`` writes it (``scripts/path_classes.tcl``, run 43 on run 41's
+databases). Every stage is timed on ``constraints/func.sdc`` in functional
+mode: placement with ideal clocks, the tree with propagated clocks, both on
+the flow's own corner-scaled estimate (``flow/parasitics.tcl``), and the
+signed-off layout on its slow extraction. The classes split the
+register-to-register paths by the unit where they end; the macro read
+paths, ``pc_ready`` and the precoder outputs by where they start or end.
+The script fails if the worst path of all falls in no class:
 
 =====================  ===========  ===========  ===========
 Class                  Placement    Tree         Signed off
 =====================  ===========  ===========  ===========
-Bank and order read    +0.168       +0.671       +0.563
-``pc_ready``           +0.289       +0.205       +0.223
-Precoder outputs       +1.034       +0.162       +0.275
-Multiply and round     +0.210       +0.494       +0.705
-Trellis state          +2.278       +1.925       +1.799
-Bit extractor          +0.216       +0.132       +0.065
-QAM mapper             +1.798       +1.062       +1.170
-Read side (reorder     +0.662       +0.284       +0.477
+Bank and order read    +0.166       +0.689       +0.563
+``pc_ready``           +0.233       +0.192       +0.223
+Precoder outputs       +0.986       +0.093       +0.275
+Multiply and round     -0.048       +0.371       +0.705
+Trellis state          +2.155       +1.770       +1.799
+Bit extractor          +0.028       -0.049       +0.065
+QAM mapper             +1.677       +1.471       +1.399
+Read side (reorder     +0.263       +0.042       +0.477
 select, output
-register)
-Lane control           +0.419       +0.421       +0.442
-Control                +0.466       +0.491       +0.556
+register, resets)
+Lane control           +0.184       +0.244       +0.442
+Control                +0.243       +0.260       +0.556
+Bank and order write   +1.235       +0.504       +0.891
+Other (framer and      +0.617       +0.130       +0.243
+AXI4-Lite ports)
 =====================  ===========  ===========  ===========
 
-The bit extractor's worst path is a payload gate's enable, reached from the
-block tracker's ``fresh`` flag through the lane's checks of its lines. The
-fill level's own loop (``word_count``) keeps more. Before the applied
-configuration's registers lost their delay cell, the same enables read
--0.062 ns after the tree and -0.593 ns at global route (run 38). The
-precoder outputs lose their margin to the early branch's insertion once the
-tree is built, and get part of it back once routed.
+The bit extractor's worst path after the tree and on the signed-off layout
+is a payload gate's enable, reached from the block tracker's ``fresh`` flag
+through the lane's checks of its lines; at placement it is the fill level
+(``word_count``) from the applied configuration. Multiply and round and the
+bit extractor read just below zero at placement or after the tree on this
+estimate and are met on the routed layout after its repair. The precoder
+outputs lose their margin to the early branch's insertion once the tree is
+built, and get part of it back once routed.
+
+Runs 37 to 41 timed the classes at placement and after the tree with a
+script that was not kept, on the platform's nominal estimate; those run
+records read up to about 0.3 ns better there than this table (for example the
+bit extractor's enables at -0.062 ns after the tree and -0.593 ns at global
+route in run 38, before the applied configuration's registers lost their
+delay cell). The placement report (``make place-report``) now also uses
+the flow's own estimate.
 
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -15,7 +15,10 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
 }
 read_db $results/3_place.odb
 read_sdc $results/3_place.sdc
-source $platform/setRC.tcl
+# the flow's own layer parasitics, scaled to each corner, as the placement's
+# repair estimates them (the platform's nominal figures read setup up to
+# about 0.3 ns better on the grade, run 43)
+source $::env(BLOCK_FLOW)/parasitics.tcl
 estimate_parasitics -placement
 
 set out [open $reports/3_place_timing.rpt w]

@@ -1,7 +1,7 @@
 Release 1.3, signed off
 =======================
 
-This run is ``make signoff`` of commit 0b480c4 from a clean checkout and an
+This run is ```make signoff``` of commit 0b480c4 from a clean checkout and an
 empty build folder, in the project's usual place, so that sign-off compared
 the locked limits. It rebuilt release 1.2 from commit dac5c69, held its GDS
 to run 28's digest, checked the patch against the rebuilt netlist,
@@ -119,3 +119,7 @@ behind its spare gate.
 
 Not run: the kit's extra DRC rules, which sign-off leaves out for a release
 of over 10,000 cells.
+
+Correction (run 43): the extra DRC rules did run in this run's ``make signoff``
+(862 KLayout rules, 0 markers, by the sign-off report in its build folder);
+only the ``--release`` run left them out (590 rules).

@@ -1,7 +1,7 @@
 12-line part, release 1.0, signed off
 =====================================
 
-This run is ``make signoff`` of commit 3a0edc2 from a clean checkout and an
+This run is ```make signoff``` of commit 3a0edc2 from a clean checkout and an
 empty build folder, in the project's usual place, so that sign-off compared
 the locked limits. It built ``dmt_encoder_l12`` to its repaired layout
 (flow variant ``eco``), wrote the views, ran ``signoff`` with ``--record``
@@ -70,3 +70,7 @@ which runs at every load, as the plan predicted.
 Not run: the kit's extra DRC rules, which sign-off leaves out for a layout
 of over 10,000 cells, and the macros' power at any corner but typical,
 where it rests on their Liberty models and is an estimate.
+
+Correction (run 43): the extra DRC rules did run in this run's ``make signoff``
+(862 KLayout rules, 0 markers, by the sign-off report in its build folder);
+only the ``--release`` run left them out (590 rules).

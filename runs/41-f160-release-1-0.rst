@@ -1,7 +1,7 @@
 160 MHz grade: release 1.0 signed off
 =====================================
 
-``make signoff`` of commit 22ac7f1 in a clean checkout with an empty build
+```make signoff``` of commit 22ac7f1 in a clean checkout with an empty build
 folder (8 threads): the grade's flow to the repaired layout, the views,
 ``signoff run signoff/dmt_encoder_f160.toml -D variant=eco --record``,
 every project check, the pin comparison with release 1.3 and both
@@ -77,3 +77,7 @@ The ``main_valid`` proof (``make prove-main-valid``) gave::
 
 Not run: the kit's extra DRC rules, which sign-off leaves out at this size,
 and the macros' power at any corner but typical, where it is an estimate.
+
+Correction (run 43): the extra DRC rules did run in this run's ``make signoff``
+(862 KLayout rules, 0 markers, by the sign-off report in its build folder);
+only the ``--release`` run left them out (590 rules).

@@ -143,7 +143,8 @@ row with its cause; it is empty.
   140 MHz parts' logic (both proofs in `make check-release-source`, run in
   CI). No stage was added; the worst paths by class at placement, after
   the tree and signed off are in the specification (section Timing budgets
-  at 6.25 ns).
+  at 6.25 ns), written by `make path-classes` (run 43 on run 41's
+  databases; part of `make signoff`).
 - The grade's frozen netlist fills 53.1% of release 1.3's core, counted as
   release 1.3's freeze netlist was (runs 37 and 41).
 - The grade's pins, outline and straps are release 1.3's:
@@ -243,9 +244,11 @@ row with its cause; it is empty.
 - On the 16-line part's releases the control band's spare flops are all on
   `fabric_clk` (design review R28), and the bank capture registers sit at
   each bank's east end behind repair buffers; the 12-line part changes both.
-- Not run: the kit's extra DRC rules, which sign-off leaves out for a
-  release of over 10,000 cells; the macros' power at any corner but
-  typical, where it rests on their Liberty models and is an estimate.
+- Not run: the macros' power at any corner but typical, where it rests on
+  their Liberty models and is an estimate. (The kit's extra DRC rules, once
+  listed here as not run, ran in every `make signoff` of runs 31, 35 and
+  41 with 0 markers, and only the `--release` runs left them out; the
+  grade's configuration now runs them at a release too, run 43.)
 - There is no Liberty model of shift mode; shift timing at the chip needs
   the netlist and SPEF.
 - The chip's own drop in TopMetal2 and TopVia2 is estimated, not measured
@@ -279,6 +282,7 @@ and the 12-line part's.
 | `make eco` | Post-route repair of slew, capacitance, setup and hold at the routed extraction, new routes for the changed nets, fill and GDS, as the flow variant `eco` |
 | `make extract` | Extraction of the final database at both corners as sign-off extracts it, and each corner's worst paths |
 | `make unit-image` | The picture above, from the final database |
+| `make path-classes` | The worst setup path of each path class at the slow corner on the placed, tree and routed databases, as the specification's timing budgets give them; part of `make signoff` |
 | `make views`, `make check-views` | Hand-off views in `build/views/PART`, and their check against flat timing |
 | `make chip-feed` | The IR check's feed points (`signoff/PART.feed.toml`) where the chip's TopMetal2 grid crosses the straps |
 | `make check-release-source` | Proves the 16-line top of these sources sequentially equivalent to release 1.3's RTL and the 12-line top to its release 1.0's |
@@ -320,6 +324,7 @@ part from `PART` and was seen to fail once on a bad input.
 | `flow/spares.tcl` | Every register with a spare flop of its own clock within the reach | the 12-line north band with every spare flop on `clk` (a `fabric_clk` register out of reach) |
 | `scripts/check_pins.sh`, `scripts/lef_pins.py` | Every pin shape (name, layer, rectangle) and the outline of an abstract against release 1.3's table | release 1.3's abstract with `pc_data[0]` moved by 0.42 um; run 39's grade layout (260 lines) |
 | `scripts/prove_main_valid_reset.tcl` | The `main_valid` mutant equivalent from reset in functional mode (Yosys induction on the lane and the block tracker) | `main_valid` stuck at 1 (outputs differ within 8 cycles); a tracker harness that also masked `block_banked` |
+| `scripts/path_classes.tcl` | The worst setup path of each class at one stage; fails when the worst path of all falls in no class | run 41's routed database with the bit extractor's class left out (`SKIP_CLASS=extractor`) |
 | `scripts/check_views.tcl` | Every port arc of the Liberty views against flat timing of the routed block, within 3 ps | a slow view with the setup of `pc_ready` raised by 50 ps; a hold arc deleted |
 
 The design is one flat level, so flat timing across a hierarchy does not
