@@ -129,10 +129,10 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/$(PART)_fast.spef
 	cp constraints/func.sdc $(VIEWS)/$(PART)_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/$(PART)_shift.sdc
-	for corner in slow fast; do \
-	  cd $(CURDIR) && CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) BLOCK_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -threads $(NUM_CORES) -exit flow/write_views.tcl > $(LOGS)/7_views_$$corner.log 2>&1 || { tail -20 $(LOGS)/7_views_$$corner.log; exit 1; }; \
-	done
+	for mode in func shift; do for corner in slow fast; do \
+	  cd $(CURDIR) && MODE=$$mode CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) BLOCK_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/write_views.tcl > $(LOGS)/7_views_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/7_views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	tclsh scripts/check_lef.tcl $(VIEWS)/$(PART).lef $(VIEWS)/$(PART).v
 	ls -l $(VIEWS)
 
@@ -142,11 +142,11 @@ views: $(RESULTS)/6_final.gds
 check-views:
 	mkdir -p $(REPORTS) $(LOGS)
 	status=0; \
-	for corner in slow fast; do \
-	  CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) REPORTS_DIR=$(REPORTS) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -threads $(NUM_CORES) -exit scripts/check_views.tcl 2>&1 | tee $(LOGS)/7_check_views_$$corner.log; \
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) REPORTS_DIR=$(REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -threads $(NUM_CORES) -exit scripts/check_views.tcl 2>&1 | tee $(LOGS)/7_check_views_$${mode}_$$corner.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	done; \
+	done; done; \
 	exit $$status
 
 $(RESULTS)/6_final.gds:

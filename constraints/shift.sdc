@@ -22,8 +22,10 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drive the inputs, except when the hand-off timing views are written.
+if {![info exists ::view_without_drivers]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {pc_valid pc_data[*] pc_tone[*] pc_line[*] pc_last}]
 

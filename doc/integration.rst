@@ -350,6 +350,9 @@ File                           Content and how it was made
 ``dmt_encoder_slow.lib``       Timing model of the functional mode at the
                                slow corner, from ``write_timing_model``
 ``dmt_encoder_fast.lib``       The same at the fast corner
+``dmt_encoder_shift_slow.lib`` Timing model of scan shift at the slow
+                               corner, from ``constraints/shift.sdc``
+``dmt_encoder_shift_fast.lib`` The same at the fast corner
 =============================  ==============================================
 
 The constraints source the sign-off tool's ``sdc.tcl`` and name clock pins
@@ -363,6 +366,15 @@ clock to output. The models are written from ``constraints/func.sdc``
 without its input drivers and with the output loads set to 0 before the
 extraction is read, because ``write_timing_model`` would count a driver into
 every arc and a load into every clock-to-output table.
+
+The shift models are written the same way, each in a session of its own,
+from ``constraints/shift.sdc``: ``scan_en`` and ``test_mode`` held at 1,
+both clock pins at the shift rate with rising edges aligned, every clock
+gate open through its test enable. They hold the arcs that shift uses, the
+scan ports' among them, for the chip's scan timing; their libraries are
+named ``PART_shift_slow`` and ``PART_shift_fast``, the cell is the same.
+Shift models are written from run 45 on; the 140 MHz releases, rebuilt
+from their own commits, have the functional models only.
 
 A model holds the clock tree path of ``clk`` and ``fabric_clk``, setup and
 hold of each input against the rising edge of its clock as single values for
@@ -503,7 +515,8 @@ in ``build/views/dmt_encoder_f160`` after ``make views
 PART=dmt_encoder_f160 VARIANT=eco``: ``dmt_encoder_f160.gds``, ``.lef``,
 ``.v``, ``_func.sdc``, ``_shift.sdc``, ``_slow.lib`` and ``_fast.lib``
 (library ``dmt_encoder_f160_slow`` and ``dmt_encoder_f160_fast``, cell
-``dmt_encoder``) and the SPEF at both corners.
+``dmt_encoder``), the shift models ``_shift_slow.lib`` and
+``_shift_fast.lib``, and the SPEF at both corners.
 
 Software tells the grades apart by ``REVISION``: 0x0000_0180 on the 160 MHz
 grade, 0x0000_0103 on release 1.3, with the same ``ID``. The function is
@@ -571,7 +584,23 @@ Scan and spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The eight chains have 594 or 595 registers each, spare flops included,
-with three lock-up latches. The grade has 40 spare clusters of
+with three lock-up latches. The shift models of run 45 (written from run 41's
+layout) give the scan ports against the rising edge at their clock pin
+(``clk``, and ``fabric_clk`` for ``scan_out[7]``):
+
+=====================================  ==================  ==================
+Scan ports in shift                    Slow (ns)           Fast (ns)
+=====================================  ==================  ==================
+``scan_in`` setup (negative: after     -1.16 to -2.39      -0.50 to -0.92
+the edge)
+``scan_in`` hold                       1.32 to 2.50        0.57 to 0.95
+Clock to ``scan_out``, 1 fF            3.25 to 4.07        1.32 to 1.66
+=====================================  ==================  ==================
+
+The chains start and end on registers near their clock's mean arrival, so
+a scan input must stay still for up to 2.5 ns after the pin edge at the
+slow corner; at the 40 ns shift period the tester's timing has room for
+it. The grade has 40 spare clusters of
 888 cells (13,601 um\ :sup:`2`), laid for a reach of 196 um
 (an eighth of 6.25 ns), against 35 clusters on release 1.3. Every
 register has a spare flop of its own clock within 182 um.
@@ -579,7 +608,8 @@ register has a spare flop of its own clock within 182 um.
 Open items
 ----------
 
-- There is no Liberty model of shift mode. Shift timing at the chip needs the
-  netlist and SPEF.
+- The 140 MHz releases' views have no Liberty model of shift mode; shift
+  timing of those at the chip needs the netlist and SPEF. The grade's views
+  have one from run 45 on.
 - The models leave out the 5% on-chip variation inside the block, which its
   own sign-off covers against the budgets above.

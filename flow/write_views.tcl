@@ -3,7 +3,16 @@
 # Each timing view is written in a session of its own with one corner
 # loaded. With several corners loaded, the fast view takes the slow
 # corner's clock-to-output and hides hold misses at the chip level.
+# MODE func (the default) writes PART_CORNER.lib and, at slow, the
+# abstract; MODE shift writes PART_shift_CORNER.lib from the shift
+# constraints (scan_en and test_mode held at 1, both clocks at the shift
+# rate).
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "write_views: MODE must be func or shift, not $mode"
+}
+set view_name [expr {$mode eq "func" ? "${corner}" : "shift_${corner}"}]
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set part [expr {[info exists ::env(PART)] ? $::env(PART) : "dmt_encoder"}]
@@ -28,11 +37,11 @@ if {[[ord::get_db_block] getName] ne $top} {
   error "write_views: $results/6_final.odb holds [[ord::get_db_block] getName], not $top"
 }
 
-# Read the functional constraints without input drivers, because the
-# model would otherwise count the driver into every arc.
+# Read the mode's constraints without input drivers, because the model
+# would otherwise count the driver into every arc.
 set ::clock_tree_built 1
 set ::view_without_drivers 1
-read_sdc $::env(BLOCK_ROOT)/constraints/func.sdc
+read_sdc $::env(BLOCK_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
@@ -44,10 +53,10 @@ set_load 0 [all_outputs]
 
 # Time the corner on its own extraction: max RC for slow, min RC for fast.
 read_spef $parasitics
-puts "write_views: $corner corner on [file tail $parasitics]"
+puts "write_views: $mode mode, $corner corner on [file tail $parasitics]"
 
 # stop if any input still has a driver
-set written $views/constraints_$corner.sdc
+set written $views/constraints_$view_name.sdc
 write_sdc $written
 set channel [open $written]
 set constraints [read $channel]
@@ -58,14 +67,14 @@ if {[string first set_driving_cell $constraints] >= 0} {
 }
 
 # write the timing model
-write_timing_model -library_name ${part}_$corner $views/${part}_$corner.lib
-puts "write_views: wrote $views/${part}_$corner.lib"
+write_timing_model -library_name ${part}_$view_name $views/${part}_$view_name.lib
+puts "write_views: wrote $views/${part}_$view_name.lib"
 
 # The abstract is written once, with the slow corner. Obstruct Metal1 to
 # Metal5 over the whole outline first, in this session only: the abstract
 # covers only the extent of the block's shapes, which leaves the strip
 # below the lowest rail open to the chip's router.
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {

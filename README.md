@@ -170,8 +170,8 @@ row with its cause; it is empty.
   shared flow scripts. Run 42 rebuilt it, and release 1.3, with both GDS
   digests equal to their records.
 - CI (`.ci/run`) in a fresh clone with an empty HOME: 13 passed, 0 failed,
-  in 16 minutes 18 seconds (commit 8c6d385; 16 minutes 26 seconds on
-  22ac7f1), the grade's bench, coverage, mutants and flow through placement
+  in 15 minutes 25 seconds (commit e694ede; 16 minutes 18 seconds on
+  8c6d385), the grade's bench, coverage, mutants and flow through placement
   with its pin comparison among them.
 
 - The 12-line part's function: three beats a tone with `pc_valid` low in
@@ -249,8 +249,12 @@ row with its cause; it is empty.
   listed here as not run, ran in every `make signoff` of runs 31, 35 and
   41 with 0 markers, and only the `--release` runs left them out; the
   grade's configuration now runs them at a release too, run 43.)
-- There is no Liberty model of shift mode; shift timing at the chip needs
-  the netlist and SPEF.
+- The 140 MHz releases' views have no Liberty model of shift mode; shift
+  timing of those at the chip needs the netlist and SPEF. `make views` now
+  writes shift models too (the grade's from run 45 on), checked against
+  flat timing like the functional ones; the scan outputs' arcs differ from
+  flat timing by up to 6.3 ps, as the view lumps their long wires, and are
+  held to 10 ps where every other arc is held to 3 ps.
 - The chip's own drop in TopMetal2 and TopVia2 is estimated, not measured
   (`runs/23-ir-chip-feed.rst`).
 
@@ -283,7 +287,7 @@ and the 12-line part's.
 | `make extract` | Extraction of the final database at both corners as sign-off extracts it, and each corner's worst paths |
 | `make unit-image` | The picture above, from the final database |
 | `make path-classes` | The worst setup path of each path class at the slow corner on the placed, tree and routed databases, as the specification's timing budgets give them; part of `make signoff` |
-| `make views`, `make check-views` | Hand-off views in `build/views/PART`, and their check against flat timing |
+| `make views`, `make check-views` | Hand-off views in `build/views/PART` (Liberty of functional and shift mode at both corners), and their check against flat timing |
 | `make chip-feed` | The IR check's feed points (`signoff/PART.feed.toml`) where the chip's TopMetal2 grid crosses the straps |
 | `make check-release-source` | Proves the 16-line top of these sources sequentially equivalent to release 1.3's RTL and the 12-line top to its release 1.0's |
 | `make release-1.2`, `make release-1.3`, `make release-l12-1.0` | Rebuild a release from its commit and check its GDS digest |
@@ -325,7 +329,7 @@ part from `PART` and was seen to fail once on a bad input.
 | `scripts/check_pins.sh`, `scripts/lef_pins.py` | Every pin shape (name, layer, rectangle) and the outline of an abstract against release 1.3's table | release 1.3's abstract with `pc_data[0]` moved by 0.42 um; run 39's grade layout (260 lines) |
 | `scripts/prove_main_valid_reset.tcl` | The `main_valid` mutant equivalent from reset in functional mode (Yosys induction on the lane and the block tracker) | `main_valid` stuck at 1 (outputs differ within 8 cycles); a tracker harness that also masked `block_banked` |
 | `scripts/path_classes.tcl` | The worst setup path of each class at one stage; fails when the worst path of all falls in no class | run 41's routed database with the bit extractor's class left out (`SKIP_CLASS=extractor`) |
-| `scripts/check_views.tcl` | Every port arc of the Liberty views against flat timing of the routed block, within 3 ps | a slow view with the setup of `pc_ready` raised by 50 ps; a hold arc deleted |
+| `scripts/check_views.tcl` | Every port arc of the Liberty views, functional and shift, against flat timing of the routed block in the same mode, within 3 ps (scan ports in shift within 10 ps) | a slow view with the setup of `pc_ready` raised by 50 ps; a hold arc deleted; a shift view with the setup of `scan_in[0]` raised by 50 ps |
 
 The design is one flat level, so flat timing across a hierarchy does not
 arise.
