@@ -438,10 +438,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set chained [lsort -unique $chained]
+# Sort by name, not by the object handles, whose text holds memory
+# addresses: the order of removal decides which database slots the later
+# hold cells take, and so the order in which later steps visit the cells.
+# Sorted by handle, two builds of one commit differed from global route on
+# (run 44).
+set chained [lsort -unique [lmap inst $chained {$inst getName}]]
 puts "Rebuffer chains: [llength $chained] cells in chains"
 if {[llength $chained]} {
-  remove_buffers {*}[lmap inst $chained {$inst getName}]
+  remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing_helper -skip_buffering
 }

@@ -38,4 +38,5 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 41-f160-release-1-0,2026-12-21,22ac7f1,make signoff (160 MHz grade; eco variant; SIGNOFF PASS; every project check passed),0.065,0.000,0.061,0,0,575856,33217
 42-releases-beside-f160,2026-12-21,a50121c to 3b970e3,make release-1.3 and release-l12-1.0 (GDS digests equal) and signoff of the 16-line sources on release 1.3 (SIGNOFF PASS),0.369,0.000,0.077,0,0,565512,32475
 43-path-classes-and-extra-rules,2026-12-21,22ac7f1 (read again),make path-classes and signoff --only drc with the extra rules on run 41's build (no layout made),0.065,,,,0,,
+44-f160-rebuild-differs,2026-12-21,e694ede,make signoff stopped in sign-off (GDS digest differs from release 1.0; cause: rebuffer chains removed in memory-address order),0.096,,0.068,,,,
 45-shift-views,2026-12-21,22ac7f1 (read again),make views check-views with shift-mode Liberty on run 41's build (no layout made),,,,,,,
