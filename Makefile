@@ -235,6 +235,18 @@ check-release-l12-1.0:
 	  && echo "check-release-l12-1.0: GDS digest equals the 12-line part's release 1.0" \
 	  || { echo "check-release-l12-1.0: FAIL GDS digest differs from eco/dmt_encoder_l12_release_1_0.gds.sha256"; exit 1; }
 
+# The 160 MHz grade's release 1.1 is this flow's build: after make signoff
+# (or make place final eco with PART=dmt_encoder_f160), the repaired GDS must
+# be the released one, byte for byte but for the stream's dates.
+F160_GDS := $(WORK)/results/ihp-sg13g2/dmt_encoder_f160/eco/6_final.gds
+.PHONY: check-release-f160-1.1
+check-release-f160-1.1:
+	mkdir -p $(CURDIR)/build
+	scripts/gds_digest.py $(F160_GDS) | tee $(CURDIR)/build/release-f160-1.1.gds.sha256
+	@test "$$(cut -d' ' -f1 build/release-f160-1.1.gds.sha256)" = "$$(cut -d' ' -f1 eco/dmt_encoder_f160_release_1_1.gds.sha256)" \
+	  && echo "check-release-f160-1.1: GDS digest equals the 160 MHz grade's release 1.1" \
+	  || { echo "check-release-f160-1.1: FAIL GDS digest differs from eco/dmt_encoder_f160_release_1_1.gds.sha256"; exit 1; }
+
 # A rebuilt release must be its signed-off layout, byte for byte but for
 # the stream's dates.
 check-release-1.2 check-release-1.3: check-release-%:
