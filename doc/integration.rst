@@ -330,30 +330,30 @@ Views
 ``make views`` writes the views to ``build/views`` from the final database
 of a flow variant (``VARIANT=eco`` for the repaired layout).
 
-=============================  ==============================================
-File                           Content and how it was made
-=============================  ==============================================
-``dmt_encoder.gds``            Layout with the cell and SRAM layouts merged,
-                               from the flow's final stage
-``dmt_encoder.lef``            Abstract from ``write_abstract_lef``, with
-                               Metal1 to Metal5 obstructed over the whole
-                               outline. ``scripts/check_lef.tcl`` checks
-                               its pins, supplies and obstructions as it is
-                               written.
-``dmt_encoder.v``              Netlist without physical-only cells
-``dmt_encoder_slow.spef``      Max RC, from OpenRCX with the platform's rules
-                               and capacitance scaled by 1.12
-``dmt_encoder_fast.spef``      Min RC, the same extraction scaled by 0.88
-``dmt_encoder_func.sdc``       The block's functional constraints, as
-                               sign-off reads them
-``dmt_encoder_shift.sdc``      The block's scan shift constraints
-``dmt_encoder_slow.lib``       Timing model of the functional mode at the
-                               slow corner, from ``write_timing_model``
-``dmt_encoder_fast.lib``       The same at the fast corner
-``dmt_encoder_shift_slow.lib`` Timing model of scan shift at the slow
-                               corner, from ``constraints/shift.sdc``
-``dmt_encoder_shift_fast.lib`` The same at the fast corner
-=============================  ==============================================
+===============================  ==============================================
+File                             Content and how it was made
+===============================  ==============================================
+``dmt_encoder.gds``              Layout with the cell and SRAM layouts merged,
+                                 from the flow's final stage
+``dmt_encoder.lef``              Abstract from ``write_abstract_lef``, with
+                                 Metal1 to Metal5 obstructed over the whole
+                                 outline. ``scripts/check_lef.tcl`` checks
+                                 its pins, supplies and obstructions as it is
+                                 written.
+``dmt_encoder.v``                Netlist without physical-only cells
+``dmt_encoder_slow.spef``        Max RC, from OpenRCX with the platform's rules
+                                 and capacitance scaled by 1.12
+``dmt_encoder_fast.spef``        Min RC, the same extraction scaled by 0.88
+``dmt_encoder_func.sdc``         The block's functional constraints, as
+                                 sign-off reads them
+``dmt_encoder_shift.sdc``        The block's scan shift constraints
+``dmt_encoder_slow.lib``         Timing model of the functional mode at the
+                                 slow corner, from ``write_timing_model``
+``dmt_encoder_fast.lib``         The same at the fast corner
+``dmt_encoder_shift_slow.lib``   Timing model of scan shift at the slow
+                                 corner, from ``constraints/shift.sdc``
+``dmt_encoder_shift_fast.lib``   The same at the fast corner
+===============================  ==============================================
 
 The constraints source the sign-off tool's ``sdc.tcl`` and name clock pins
 inside the block, so they serve timing of the block alone.
@@ -510,8 +510,8 @@ the TopMetal1 straps and the feed points are release 1.3's, so your
 floorplan, pin assignment and TopMetal2 grid stay as they are. ``make
 check-pins`` compares the grade's abstract with a table written from
 release 1.3's (``eco/release_1_3_pins.txt``), all 672 pin shapes and the
-size. Its figures are those of run 41 (commit 22ac7f1), and its views are
-in ``build/views/dmt_encoder_f160`` after ``make views
+size. Its figures are those of release 1.1 (run 48, commit da68f5e), and
+its views are in ``build/views/dmt_encoder_f160`` after ``make views
 PART=dmt_encoder_f160 VARIANT=eco``: ``dmt_encoder_f160.gds``, ``.lef``,
 ``.v``, ``_func.sdc``, ``_shift.sdc``, ``_slow.lib`` and ``_fast.lib``
 (library ``dmt_encoder_f160_slow`` and ``dmt_encoder_f160_fast``, cell
@@ -521,6 +521,13 @@ PART=dmt_encoder_f160 VARIANT=eco``: ``dmt_encoder_f160.gds``, ``.lef``,
 Software tells the grades apart by ``REVISION``: 0x0000_0180 on the 160 MHz
 grade, 0x0000_0103 on release 1.3, with the same ``ID``. The function is
 release 1.3's (Chertan-DMTE interface, ``REVISION``).
+
+Releases 1.0 and 1.1 of the grade are two layouts of the same RTL and flow
+settings, so both read ``REVISION`` 0x0000_0180. Release 1.1 is the one to
+take: its GDS is rebuilt byte for byte by every build of its commit (``make
+check-release-f160-1.1``), which release 1.0's is not. Its pins, outline
+and port budgets are the same, and its timing differs from release 1.0's by
+a few tens of picoseconds.
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -532,16 +539,16 @@ divided 2:1 from the same source with rising edges aligned, and shift at
 =========================================  ==================  ==================
 Clock pins                                 Slow (ns)           Fast (ns)
 =========================================  ==================  ==================
-``clk``, all registers                     0.39, 2.93, 3.72    0.18, 1.18, 1.45
+``clk``, all registers                     0.39, 2.94, 3.73    0.18, 1.18, 1.49
 ``clk``, precoder output register and      0.39 to 0.99        0.18 to 0.43
 stall flop
-``clk``, SRAMs                             2.33 to 2.71        0.94 to 1.10
-``fabric_clk``, registers                  2.72, 3.08, 3.24    1.08, 1.25, 1.32
+``clk``, SRAMs                             2.32 to 2.68        0.94 to 1.08
+``fabric_clk``, registers                  2.70, 3.07, 3.22    1.07, 1.24, 1.31
 =========================================  ==================  ==================
 
-The ``fabric_clk`` mean lies 0.15 ns after the ``clk`` mean at the slow
+The ``fabric_clk`` mean lies 0.13 ns after the ``clk`` mean at the slow
 corner and 0.07 ns after it at the fast one. Port registers lie within
-0.31 ns of their clock's mean.
+0.32 ns of their clock's mean.
 
 Port timing of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,9 +570,9 @@ The precoder's wire and first multiply must fit in 4.06 ns at the slow
 corner, not the 4.64 ns of the 140 MHz parts, because the precoder
 registers nothing before that multiply. A precoder built for 4.64 ns fails
 at 160 MHz by 0.58 ns, and neither block's sign-off sees it, so check it in
-the chip's timing. The block drives ``pc_*`` between 1.18 and 1.70 ns after the
-``clk`` edge at the pin at the slow corner, with 20 fF and 5% on-chip
-variation, and between 0.47 and 0.72 ns at the fast corner. It takes
+the chip's timing. The block drives ``pc_*`` between 1.19 and 1.70 ns
+after the ``clk`` edge at the pin at the slow corner, with 20 fF and 5%
+on-chip variation, and between 0.48 and 0.72 ns at the fast corner. It takes
 ``pc_ready`` up to 4.063 ns after that edge.
 
 Power of the grade
@@ -575,30 +582,29 @@ At 160 MHz and full load sign-off's power check gives 75.0 mW, about 62.5
 mA per rail at 1.2 V, of which the SRAMs' 31.8 mW is an estimate from
 their typical model. With the supply fed only at release 1.3's TopMetal2
 crossings (``signoff/dmt_encoder_f160.feed.toml``, the same points as the
-16-line part's), the worst static drop is 0.068% (0.811 mV, ``VSS``),
+16-line part's), the worst static drop is 0.069% (0.823 mV, ``VSS``),
 inside the 0.5% kept for the block. Standard-cell power from the bench's
-activity on the netlist is 7.3% of full load at idle and 36.4% at quarter
-load (lines 0, 4, 8 and 12), of 46.12 mW at full load, typical corner.
+activity on the netlist is 7.2% of full load at idle and 36.4% at quarter
+load (lines 0, 4, 8 and 12), of 46.11 mW at full load, typical corner.
 
 Scan and spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The eight chains have 594 or 595 registers each, spare flops included,
-with three lock-up latches. The shift models of run 45 (written from run 41's
-layout) give the scan ports against the rising edge at their clock pin
+with three lock-up latches. The shift models of release 1.1 (run 48) give the scan ports against the rising edge at their clock pin
 (``clk``, and ``fabric_clk`` for ``scan_out[7]``):
 
 =====================================  ==================  ==================
 Scan ports in shift                    Slow (ns)           Fast (ns)
 =====================================  ==================  ==================
-``scan_in`` setup (negative: after     -1.16 to -2.39      -0.50 to -0.92
+``scan_in`` setup (negative: after     -0.99 to -2.43      -0.44 to -0.93
 the edge)
-``scan_in`` hold                       1.32 to 2.50        0.57 to 0.95
-Clock to ``scan_out``, 1 fF            3.25 to 4.07        1.32 to 1.66
+``scan_in`` hold                       1.07 to 2.53        0.47 to 0.96
+Clock to ``scan_out``, 1 fF            3.27 to 4.06        1.33 to 1.66
 =====================================  ==================  ==================
 
 The chains start and end on registers near their clock's mean arrival, so
-a scan input must stay still for up to 2.5 ns after the pin edge at the
+a scan input must stay still for up to 2.53 ns after the pin edge at the
 slow corner; at the 40 ns shift period the tester's timing has room for
 it. The grade has 40 spare clusters of
 888 cells (13,601 um\ :sup:`2`), laid for a reach of 196 um

@@ -546,6 +546,6 @@ Part (``ID``)              ``REVISION``  Release  Function
                                                   ``IRQ_ENABLE`` [13]
 12-line (0x444D_3132)      0x0000_0100   1.0      As release 1.3 of the 16-line
                                                   part
-16-line, 160 MHz grade     0x0000_0180   1.0      As release 1.3. Bit 7 set
-(0x444D_5445)                                     marks the 160 MHz grade
+16-line, 160 MHz grade     0x0000_0180   1.0,     As release 1.3. Bit 7 set
+(0x444D_5445)                            1.1      marks the 160 MHz grade
 =========================  ============  =======  =============================

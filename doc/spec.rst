@@ -801,11 +801,13 @@ Macro input hold            as at 140 MHz: up to 1.04 ns at the slow corner
                             release 1.2
 ==========================  ====================================================
 
-The worst path of each class at the slow corner on the signed-off build
-(run 41), in ns, as ``make path-classes PART=dmt_encoder_f160
-VARIANT=eco`` writes it (``scripts/path_classes.tcl``, run 43 on run 41's
-databases). Every stage is timed on ``constraints/func.sdc`` in functional
-mode: placement with ideal clocks, the tree with propagated clocks, both on
+The worst path of each class at the slow corner on the build of release
+1.1 (run 48), in ns, as ``make path-classes PART=dmt_encoder_f160
+VARIANT=eco`` writes it (``scripts/path_classes.tcl``, part of ``make
+signoff``). Release 1.0's build (run 41, read by run 43) gave the same
+placement and tree columns and, on its own routed layout, +0.065 ns for
+the bit extractor and within 0.05 ns of this column for the rest. Every
+stage is timed on ``constraints/func.sdc`` in functional mode: placement with ideal clocks, the tree with propagated clocks, both on
 the flow's own corner-scaled estimate (``flow/parasitics.tcl``), and the
 signed-off layout on its slow extraction. The classes split the
 register-to-register paths by the unit where they end; the macro read
@@ -815,20 +817,20 @@ The script fails if the worst path of all falls in no class:
 =====================  ===========  ===========  ===========
 Class                  Placement    Tree         Signed off
 =====================  ===========  ===========  ===========
-Bank and order read    +0.166       +0.689       +0.563
-``pc_ready``           +0.233       +0.192       +0.223
-Precoder outputs       +0.986       +0.093       +0.275
-Multiply and round     -0.048       +0.371       +0.705
-Trellis state          +2.155       +1.770       +1.799
-Bit extractor          +0.028       -0.049       +0.065
-QAM mapper             +1.677       +1.471       +1.399
-Read side (reorder     +0.263       +0.042       +0.477
+Bank and order read    +0.166       +0.689       +0.589
+``pc_ready``           +0.233       +0.192       +0.231
+Precoder outputs       +0.986       +0.093       +0.276
+Multiply and round     -0.048       +0.371       +0.703
+Trellis state          +2.155       +1.770       +1.809
+Bit extractor          +0.028       -0.049       +0.103
+QAM mapper             +1.677       +1.471       +1.388
+Read side (reorder     +0.263       +0.042       +0.524
 select, output
 register, resets)
-Lane control           +0.184       +0.244       +0.442
-Control                +0.243       +0.260       +0.556
-Bank and order write   +1.235       +0.504       +0.891
-Other (framer and      +0.617       +0.130       +0.243
+Lane control           +0.184       +0.244       +0.445
+Control                +0.243       +0.260       +0.571
+Bank and order write   +1.235       +0.504       +0.914
+Other (framer and      +0.617       +0.130       +0.216
 AXI4-Lite ports)
 =====================  ===========  ===========  ===========
 

@@ -1,5 +1,5 @@
 Routing with Metal5 parasitics and repair margins
-================================================
+=================================================
 
 This run took the RTL with the finished read side (and the lane on/off fix)
 from synthesis to GDS on the trial core, with the fixes of run 07: Metal5 at

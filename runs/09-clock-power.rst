@@ -19,14 +19,14 @@ power script had measured before (9.217, 27.379 and 57.673 mW), with each
 tree cell sorted by the nearest clock gate above it, gave the split below
 (mW, typical corner, with the bench's activity).
 
-===================================  =====  ======  =======  ======
-tree cells                           cells  idle    quarter  full
-===================================  =====  ======  =======  ======
-``sg13g2_buf_16`` ahead of the gates   298   8.118    8.118   8.118
-``sg13g2_buf_16`` behind one gate      988   0.003    5.088   8.845
-``sg13g2_buf_16`` behind two gates     412   0.001    2.028   8.696
-clock gates and the rest               459   0.254    0.968   1.452
-===================================  =====  ======  =======  ======
+====================================  =====  ======  =======  ======
+tree cells                            cells  idle    quarter  full
+====================================  =====  ======  =======  ======
+``sg13g2_buf_16`` ahead of the gates  298    8.118   8.118    8.118
+``sg13g2_buf_16`` behind one gate     988    0.003   5.088    8.845
+``sg13g2_buf_16`` behind two gates    412    0.001   2.028    8.696
+clock gates and the rest              459    0.254   0.968    1.452
+====================================  =====  ======  =======  ======
 
 The tree builder used ``sg13g2_buf_16`` everywhere, at about 27 uW each
 when it runs every cycle. It built three or four levels under each gate

@@ -34,16 +34,16 @@ register groups. The slow clock edges at ``u_reader.block_lines`` remain.
 Results
 -------
 
-=====================================  ============  ============
-figure                                 run 10        run 11
-=====================================  ============  ============
-standard-cell power idle, % of full    16.2          6.9
-standard-cell power quarter, % of full 47.8          39.6
-full load, standard cells              59.16 mW      38.48 mW
-setup WNS func, slow                   -0.101 ns     -0.587 ns
-clock buffers over fanout 8            2             0
-clock pins over 150 ps at typical      4             6
-=====================================  ============  ============
+======================================  ============  ============
+figure                                  run 10        run 11
+======================================  ============  ============
+standard-cell power idle, % of full     16.2          6.9
+standard-cell power quarter, % of full  47.8          39.6
+full load, standard cells               59.16 mW      38.48 mW
+setup WNS func, slow                    -0.101 ns     -0.587 ns
+clock buffers over fanout 8             2             0
+clock pins over 150 ps at typical       4             6
+======================================  ============  ============
 
 Not run on this layout: the other sign-off groups, the scan flush and the
 four-state check.

@@ -58,15 +58,15 @@ Four faults of the project, none of the layout, made up the rest:
 
 Power was therefore not measured on this layout.
 
-=========================================  ==============  ==============
-figure                                     run 12          run 13
-=========================================  ==============  ==============
-setup WNS func, slow                       -0.587 ns       +0.221 ns
-hold WNS func, slow / fast                 +0.230 / +0.093 +0.220 / +0.071
-clock slew at typical                      276.9 ps        105.9 ps
-slew and capacitance, pins over            2               0
-placed cells                               34,523          37,311
-standard-cell area                         567,459 um2     608,708 um2
-flops behind clock gates                   96.7%           97.0%
-DRC markers                                0               0
-=========================================  ==============  ==============
+=========================================  ===============  ===============
+figure                                     run 12           run 13
+=========================================  ===============  ===============
+setup WNS func, slow                       -0.587 ns        +0.221 ns
+hold WNS func, slow / fast                 +0.230 / +0.093  +0.220 / +0.071
+clock slew at typical                      276.9 ps         105.9 ps
+slew and capacitance, pins over            2                0
+placed cells                               34,523           37,311
+standard-cell area                         567,459 um2      608,708 um2
+flops behind clock gates                   96.7%            97.0%
+DRC markers                                0                0
+=========================================  ===============  ===============

@@ -73,23 +73,23 @@ of the two forked window accesses:
 Results
 -------
 
-=========================================  ==============  ==============
-figure                                     run 13          run 15
-=========================================  ==============  ==============
-setup WNS func, slow                       +0.221 ns       -0.263 ns
-hold WNS func, slow / fast                 +0.220 / +0.071 +0.070 / +0.049
-clock slew at typical                      105.9 ps        93.8 ps
-port-register skew, slow                   0.386 ns        0.564 ns
-macro clock pins against the clk mean      not reported    -0.36 to -0.71 ns
-placed cells                               37,311          37,292
-standard-cell area                         608,708 um2     608,940 um2
-utilization at placement                   56.0%           56.1%
-standard-cell power idle, % of full        not measured    6.8
-standard-cell power quarter, % of full     not measured    39.9
-flops behind clock gates                   97.0%           97.0%
-gate-level simulation                      failed (bench)  24 of 24
-DRC markers, LVS                           0, clean        0, clean
-=========================================  ==============  ==============
+=========================================  ===============  =================
+figure                                     run 13           run 15
+=========================================  ===============  =================
+setup WNS func, slow                       +0.221 ns        -0.263 ns
+hold WNS func, slow / fast                 +0.220 / +0.071  +0.070 / +0.049
+clock slew at typical                      105.9 ps         93.8 ps
+port-register skew, slow                   0.386 ns         0.564 ns
+macro clock pins against the clk mean      not reported     -0.36 to -0.71 ns
+placed cells                               37,311           37,292
+standard-cell area                         608,708 um2      608,940 um2
+utilization at placement                   56.0%            56.1%
+standard-cell power idle, % of full        not measured     6.8
+standard-cell power quarter, % of full     not measured     39.9
+flops behind clock gates                   97.0%            97.0%
+gate-level simulation                      failed (bench)   24 of 24
+DRC markers, LVS                           0, clean         0, clean
+=========================================  ===============  =================
 
 Not run on this layout: the clock report at the fast corner (the script
 stops at the first corner that fails). The hand-off views were written.

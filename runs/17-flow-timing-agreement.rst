@@ -93,17 +93,17 @@ the offer registers with five buffers each. Port-register skew is 0.301 ns
 Results
 -------
 
-=========================================  ==============  ==============
-figure                                     run 15          run 17
-=========================================  ==============  ==============
-setup WNS func, slow (sign-off)            -0.263 ns       +0.330 ns
-hold WNS func, slow / fast (sign-off)      +0.070 / +0.049 -0.018 / +0.026 before repair
-hold WNS after repair, slow (flow)         not measured    +0.058 ns
-flow against sign-off, worst endpoints     up to 0.45 ns   within 2 ps
-port-register skew, slow                   0.564 ns        0.301 ns
-shift-mode output hold, ``pc_*``           -1.817 ns       met (pin budget)
-placed cells                               37,292          37,497
-=========================================  ==============  ==============
+=========================================  ===============  =============================
+figure                                     run 15           run 17
+=========================================  ===============  =============================
+setup WNS func, slow (sign-off)            -0.263 ns        +0.330 ns
+hold WNS func, slow / fast (sign-off)      +0.070 / +0.049  -0.018 / +0.026 before repair
+hold WNS after repair, slow (flow)         not measured     +0.058 ns
+flow against sign-off, worst endpoints     up to 0.45 ns    within 2 ps
+port-register skew, slow                   0.564 ns         0.301 ns
+shift-mode output hold, ``pc_*``           -1.817 ns        met (pin budget)
+placed cells                               37,292           37,497
+=========================================  ===============  =============================
 
 Not run on this build: sign-off of the repaired variant, DRC, LVS, the
 bench at gate level and power. The run's RTL is that of run 15; the

@@ -75,22 +75,22 @@ SRAM macros          0.002       1.930       31.337
 Results
 -------
 
-=========================================  ==============  ==============
-figure                                     run 18          run 20
-=========================================  ==============  ==============
-setup WNS func, slow / typical / fast      +0.284 ns       +0.295 / +1.042
-                                                           / +1.478 ns
-hold WNS func, slow / typical / fast       +0.243 / +0.153 +0.250 / +0.157
-                                           / +0.084 ns     / +0.085 ns
-hold WNS shift, fast                       +0.084 ns       +0.085 ns
-port-register skew, slow                   0.521 ns        0.455 ns
-clock slew at typical                      98.9 ps         99.1 ps
-static IR drop                             not read        0.08% (0.93 mV)
-placed cells                               38,459          38,390
-standard-cell area                         621,746 um2     620,913 um2
-standard-cell power idle, % of full        6.3             6.3
-standard-cell power quarter, % of full     35.6            35.6
-flops behind clock gates                   97.6%           97.6%
-DRC, LVS                                   0, clean        0, clean
-SIGNOFF verdict                            FAIL (clocks)   PASS
-=========================================  ==============  ==============
+=========================================  ===============  ===============
+figure                                     run 18           run 20
+=========================================  ===============  ===============
+setup WNS func, slow / typical / fast      +0.284 ns        +0.295 / +1.042
+                                                            / +1.478 ns
+hold WNS func, slow / typical / fast       +0.243 / +0.153  +0.250 / +0.157
+                                           / +0.084 ns      / +0.085 ns
+hold WNS shift, fast                       +0.084 ns        +0.085 ns
+port-register skew, slow                   0.521 ns         0.455 ns
+clock slew at typical                      98.9 ps          99.1 ps
+static IR drop                             not read         0.08% (0.93 mV)
+placed cells                               38,459           38,390
+standard-cell area                         621,746 um2      620,913 um2
+standard-cell power idle, % of full        6.3              6.3
+standard-cell power quarter, % of full     35.6             35.6
+flops behind clock gates                   97.6%            97.6%
+DRC, LVS                                   0, clean         0, clean
+SIGNOFF verdict                            FAIL (clocks)    PASS
+=========================================  ===============  ===============

@@ -51,9 +51,9 @@ Diagnosis and fixes
 Results
 -------
 
-=============================  ==================  ==================  ==================
+=============================  ==================  ====================  ==================
 Figure                         Trial 2             Freeze (trial 3)
-=============================  ==================  ==================  ==================
+=============================  ==================  ====================  ==================
 Core (um)                      1,484.6 x 990.4     1,434.24 x 956.34
 Column, north band, lower      0.27, 275, 80 um    0.32, 245.6, 82.3 um
 channel
@@ -65,7 +65,7 @@ Hold WNS, fast, placed         -0.277 ns           -0.292 ns (before
 Cells west / east of column    44% / 31% full      45% / 38% full
 Global route usage, overflow   19.3%, 0            Metal2 44.1%,
                                                    Metal3 42.9%, 0
-=============================  ==================  ==================  ==================
+=============================  ==================  ====================  ==================
 
 The worst setup path of the freeze placement runs from the control
 registers into lane 1's payload word count, +0.208 ns, within the 5% of the

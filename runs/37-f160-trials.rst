@@ -1,5 +1,5 @@
 160 MHz grade: trial synthesis, placement and clock tree
-=======================================================
+========================================================
 
 These runs took the 160 MHz grade ``dmt_encoder_f160`` from its first
 synthesis at 6.25 ns through the clock tree, with ``make place

@@ -72,3 +72,11 @@ in 910 s at 4 threads: 862 rules, 0 markers, the GDS equal to the database
 (no shape missing, no cell differing); density was not checked, and the
 SRAMs are the kit's black boxes. ``signoff/dmt_encoder_f160.toml`` now sets
 it, so that the grade's ``--release`` runs the extra rules as well.
+
+Correction (run 48): ``[decks] extra_rules = true`` does not bring the
+extra rules into a release. A ``--release`` of over 10,000 cells leaves
+them out whatever the setting says (sign-off's help on decks), and run
+48's ``--release`` with it ran 590 rules; set to false, it would leave
+them out of every run. The ``--only drc`` run above ran the
+862 rules because it was not a release. The extra rules are judged by the
+plain ``make signoff`` run, 862 rules with 0 markers in runs 41 and 48.

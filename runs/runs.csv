@@ -40,3 +40,6 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 43-path-classes-and-extra-rules,2026-12-21,22ac7f1 (read again),make path-classes and signoff --only drc with the extra rules on run 41's build (no layout made),0.065,,,,0,,
 44-f160-rebuild-differs,2026-12-21,e694ede,make signoff stopped in sign-off (GDS digest differs from release 1.0; cause: rebuffer chains removed in memory-address order),0.096,,0.068,,,,
 45-shift-views,2026-12-21,22ac7f1 (read again),make views check-views with shift-mode Liberty on run 41's build (no layout made),,,,,,,
+46-f160-rebuilds-repeat,2026-12-21,7cd2b1f,make signoff ended by a machine restart in sign-off (27 checks passed; GDS digest 218ac261 as run 47's),0.103,0.000,0.065,,,,
+47-f160-rebuilds-repeat,2026-12-21,7cd2b1f,make place final eco (GDS digest 218ac261 as run 46's),0.103,0.000,0.065,,,,
+48-f160-release-1-1,2026-12-21,da68f5e,make signoff (160 MHz grade; eco variant; SIGNOFF PASS; every project check passed; GDS digest 218ac261 as runs 46 and 47),0.103,0.000,0.060,0,0,575724,33214

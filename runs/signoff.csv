@@ -40,19 +40,19 @@ dmt_encoder_f160,bench_lane_latency_cycles,7
 dmt_encoder_f160,bench_mtones_per_s,616.9
 dmt_encoder_f160,bench_traffic_end_ns,193512
 dmt_encoder_f160,bench_traffic_start_ns,11562.5
-dmt_encoder_f160,cell_area_um2,575856
+dmt_encoder_f160,cell_area_um2,575724
 dmt_encoder_f160,core_area_um2,1.74057e+06
 dmt_encoder_f160,die_area_um2,1.82345e+06
-dmt_encoder_f160,excepted_endpoints,1582
+dmt_encoder_f160,excepted_endpoints,1576
 dmt_encoder_f160,exceptions,10
-dmt_encoder_f160,hold_slack_ns,0.061213
+dmt_encoder_f160,hold_slack_ns,0.059941
 dmt_encoder_f160,max_delays_ns,77.5
 dmt_encoder_f160,period_ns,6.25
-dmt_encoder_f160,power_mw,75.0219
-dmt_encoder_f160,setup_slack_ns,0.064514
+dmt_encoder_f160,power_mw,75.0122
+dmt_encoder_f160,setup_slack_ns,0.102555
 dmt_encoder_f160,synth_cells,26819
-dmt_encoder_f160,timed_endpoints,21509
-dmt_encoder_f160,wire_length_um,1.80652e+06
+dmt_encoder_f160,timed_endpoints,21506
+dmt_encoder_f160,wire_length_um,1.8066e+06
 dmt_encoder_l12,bench_block_latency_cycles,8
 dmt_encoder_l12,bench_lane_latency_cycles,7
 dmt_encoder_l12,bench_mtones_per_s,404.9

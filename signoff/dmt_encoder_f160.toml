@@ -53,9 +53,9 @@ name = ["u_port.g_slot*", "u_port.pc_tone*", "u_port.pc_line*", "u_port.pc_last*
 reason = "precoder output register and stall flop on an early clk branch: the outputs have 1.98 ns from the clock at the pin for insertion, clock to output and the port buffer, and pc_ready arrives 4.06 ns after the clock at the pin"
 
 
-# The kit's extra DRC rules run at a release too (sign-off leaves them out
-# of a release of over 10,000 cells unless asked); run 43 ran them on
-# release 1.0's GDS with no marker.
+# Keep the kit's extra DRC rules in every run but a release, which leaves
+# them out at this size. make signoff runs without --release, so they are
+# judged there (862 rules, no marker, in runs 41 and 48).
 [decks]
 extra_rules = true
 

@@ -21,9 +21,9 @@ are in `flow/parts/`.
 
 ![160 MHz grade, cells by unit](doc/images/layout_f160.png)
 
-The picture is the layout of the 160 MHz grade (run 41) with every cell
-coloured by unit, drawn by `make unit-image PART=dmt_encoder_f160
-VARIANT=eco`. The five SRAM macros (dark grey) stand in a column at 0.3 of
+The picture is the layout of the 160 MHz grade's release 1.1 (run 48)
+with every cell coloured by unit, drawn by `make unit-image
+PART=dmt_encoder_f160 VARIANT=eco`. The five SRAM macros (dark grey) stand in a column at 0.3 of
 the width, lanes 0 to 3 (blue, cyan, green, olive) lie to the west, the
 read side (red) to the east, and the order table (purple) and the control
 registers (orange) in the north band; the spare clusters are drawn black.
@@ -40,26 +40,38 @@ registers (orange) in the north band; the spare clusters are drawn black.
 | `dmt_encoder` | 140 MHz | 1.3 | 0b480c4 | 31 | Metal and via layers only, on release 1.2: `BLOCKS_SENT` counts a block once the precoder has taken its last beat, `ERROR` [13] `REPLACED` with `IRQ_ENABLE` [13], `REVISION` 0x0103 |
 | `dmt_encoder_l12` | 140 MHz | 1.0 | 3a0edc2 | 35 | Three lanes and three banks in an outline of its own, with release 1.3's function, `ID` 0x444D_3132, `REVISION` 0x0100 |
 | `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.0 | 22ac7f1 | 41 | Release 1.3's function, outline and pins at 6.25 ns, `REVISION` 0x0180 |
+| `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.1 | da68f5e | 48 | Release 1.0's RTL and settings, laid out by a flow whose builds repeat byte for byte; the same `REVISION` 0x0180 |
 
 `doc/interface.rst` lists which `REVISION` values carry which function on
 each part.
 
 ## Status
 
-The 160 MHz grade `dmt_encoder_f160` is **signed off** as its release 1.0.
-Run 41, a `make signoff` of commit 22ac7f1 from a clean checkout and an
+The 160 MHz grade `dmt_encoder_f160` is **signed off** as its release 1.1.
+Run 48, a `make signoff` of commit da68f5e from a clean checkout and an
 empty build folder, gave SIGNOFF PASS (29 checks passed; `frozen`,
 `rebuilt`, `levels`, `faults` and `record` not applicable), and every
 project check passed, the pin comparison with release 1.3 among them (all
 672 pin shapes and the outline equal). `signoff run
 signoff/dmt_encoder_f160.toml -D variant=eco --release` on that build gave
-SIGNOFF PASS with 30 checks passed, `record` among them. No RTL stage was added: the grade's logic is release
-1.3's, with `REVISION` 0x0180, and its latencies stay 7 and 8 cycles.
+SIGNOFF PASS with 30 checks passed, `record` among them. Its GDS digest
+(`218ac261...6fcc19`) is the one that runs 46 and 47 built from the same
+flow, so the release is rebuilt byte for byte, which `make
+check-release-f160-1.1` checks. No RTL stage was added: the grade's logic is
+release 1.3's, with `REVISION` 0x0180, and its latencies stay 7 and 8
+cycles.
+
+Release 1.0 of the grade (run 41, commit 22ac7f1) was signed off the same
+way, but a second build of its flow gave another layout (run 44): the clock
+tree step removed its rebuffer chains in an order taken from memory
+addresses. The step now works in name order (commit 7cd2b1f), and release
+1.1 is the first layout of the fixed flow. Release 1.0's figures stay in
+the table below with its run.
 
 The 12-line part `dmt_encoder_l12` is signed off as its release 1.0 (run
 35, commit 3a0edc2), and the 16-line part as its release 1.3 (run 31,
-commit 0b480c4); their figures below are unchanged. In run 41 `make
-check-release-source` proved the 16-line top sequentially equivalent to
+commit 0b480c4); their figures below are unchanged. In runs 41 and 48
+`make check-release-source` proved the 16-line top sequentially equivalent to
 release 1.3's RTL (15,528 `$equiv` cells) and the 12-line top to its
 release 1.0's (12,625). In run 42, beside the grade's run, `make
 release-1.3` and `make release-l12-1.0` rebuilt both releases from their
@@ -70,25 +82,25 @@ release 1.3, gave SIGNOFF PASS with 31 checks passed, `rtl`, `gatesim`,
 
 ### 160 MHz grade against its targets
 
-| Target (slow corner, 1.08 V, 125 C, 5% OCV) | Required | Release 1.0, run 41 |
-|---|---|---|
-| Compute clock, setup | 160 MHz, WNS >= 0 | +0.065 ns at slow (+0.893 typical, +1.260 fast) |
-| Hold, both modes | >= 0 at slow, typical and fast | +0.241 ns slow, +0.135 typical, +0.076 fast; shift +0.061 fast |
-| Clock slew, port-register skew | 150 ps, 0.5 ns | 95.8 ps; 0.313 ns |
-| Precoder bus | 4.063 ns outside (65%), against the clock at the pin | outputs driven 1.18 to 1.70 ns after the pin edge; `pc_ready` +0.223 ns |
-| Throughput | >= 445.312 M line-tones/s | 616.9 |
-| Lane latency, block latency | <= 9 cycles | 7, 8 |
-| Idle standard-cell power | <= 15% of full load | 7.3% (3.35 of 46.12 mW, typical corner) |
-| Quarter-load standard-cell power (lines 0, 4, 8, 12) | <= 40% of full load | 36.4% (16.77 mW) |
-| Flops behind clock gates | >= 90% | 97.6% (4,646 of 4,758, spares included) |
-| Outline and pins | release 1.3's, die at most 1,823,454 um2 | 1,646.4 x 1,107.54 um; all 672 pin shapes equal to release 1.3's |
-| Utilization at RTL freeze | <= 54% | 53.1% (frozen netlist and macros; 55.3% with spares and placement repair) |
-| Signal layers | Metal1 to Metal5, TopMetal2 unused | met |
-| Static IR drop | <= 0.5% per rail for the block, fed at the chip's TopMetal2 crossings | 0.068% (0.811 mV) on VSS, 0.062% on VDD |
-| Placed cells | about 33,000 (an estimate) | 33,217, 888 of them spare cells |
-| DRC, LVS | clean | 0 DRC violations (862 rules), LVS clean |
-| Coverage | 90% lines and branches | 100% lines, 100% branches |
-| Mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 18 of 20 in control (90%) |
+| Target (slow corner, 1.08 V, 125 C, 5% OCV) | Required | Release 1.0, run 41 | Release 1.1, run 48 |
+|---|---|---|---|
+| Compute clock, setup | 160 MHz, WNS >= 0 | +0.065 ns at slow (+0.893 typical, +1.260 fast) | +0.103 ns at slow (+0.898 typical, +1.261 fast) |
+| Hold, both modes | >= 0 at slow, typical and fast | +0.241 ns slow, +0.135 typical, +0.076 fast; shift +0.061 fast | +0.198 ns slow, +0.116 typical, +0.065 fast; shift +0.060 fast |
+| Clock slew, port-register skew | 150 ps, 0.5 ns | 95.8 ps; 0.313 ns | 96.9 ps; 0.316 ns |
+| Precoder bus | 4.063 ns outside (65%), against the clock at the pin | outputs driven 1.18 to 1.70 ns after the pin edge; `pc_ready` +0.223 ns | outputs driven 1.19 to 1.70 ns after the pin edge; `pc_ready` +0.231 ns |
+| Throughput | >= 445.312 M line-tones/s | 616.9 | 616.9 |
+| Lane latency, block latency | <= 9 cycles | 7, 8 | 7, 8 |
+| Idle standard-cell power | <= 15% of full load | 7.3% (3.35 of 46.12 mW, typical corner) | 7.2% (3.34 of 46.11 mW, typical corner) |
+| Quarter-load standard-cell power (lines 0, 4, 8, 12) | <= 40% of full load | 36.4% (16.77 mW) | 36.4% (16.76 mW) |
+| Flops behind clock gates | >= 90% | 97.6% (4,646 of 4,758, spares included) | 97.6% (4,646 of 4,758) |
+| Outline and pins | release 1.3's, die at most 1,823,454 um2 | 1,646.4 x 1,107.54 um; all 672 pin shapes equal to release 1.3's | the same; all 672 pin shapes equal |
+| Utilization at RTL freeze | <= 54% | 53.1% (frozen netlist and macros; 55.3% with spares and placement repair) | the same netlist and placement |
+| Signal layers | Metal1 to Metal5, TopMetal2 unused | met | met |
+| Static IR drop | <= 0.5% per rail for the block, fed at the chip's TopMetal2 crossings | 0.068% (0.811 mV) on VSS, 0.062% on VDD | 0.069% (0.823 mV) on VSS, 0.062% on VDD |
+| Placed cells | about 33,000 (an estimate) | 33,217, 888 of them spare cells | 33,214, 888 of them spare cells |
+| DRC, LVS | clean | 0 DRC violations (862 rules), LVS clean | 0 DRC violations (862 rules), LVS clean |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches |
+| Mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 18 of 20 in control (90%) | 29 of 30, 18 of 20 |
 
 ### 12-line part against its targets
 
@@ -143,8 +155,8 @@ row with its cause; it is empty.
   140 MHz parts' logic (both proofs in `make check-release-source`, run in
   CI). No stage was added; the worst paths by class at placement, after
   the tree and signed off are in the specification (section Timing budgets
-  at 6.25 ns), written by `make path-classes` (run 43 on run 41's
-  databases; part of `make signoff`).
+  at 6.25 ns), written by `make path-classes` (run 48, part of `make
+  signoff`).
 - The grade's frozen netlist fills 53.1% of release 1.3's core, counted as
   release 1.3's freeze netlist was (runs 37 and 41).
 - The grade's pins, outline and straps are release 1.3's:
@@ -170,9 +182,10 @@ row with its cause; it is empty.
   shared flow scripts. Run 42 rebuilt it, and release 1.3, with both GDS
   digests equal to their records.
 - CI (`.ci/run`) in a fresh clone with an empty HOME: 13 passed, 0 failed,
-  in 15 minutes 25 seconds (commit e694ede; 16 minutes 18 seconds on
-  8c6d385), the grade's bench, coverage, mutants and flow through placement
-  with its pin comparison among them.
+  in 21 minutes 34 seconds on commit da68f5e, beside run 48's 8-thread
+  flow (15 minutes 25 seconds alone on e694ede), the grade's bench,
+  coverage, mutants and flow through placement with its pin comparison
+  among them.
 
 - The 12-line part's function: three beats a tone with `pc_valid` low in
   the fourth cycle, order words with positions 12 to 15 ignored and a field
@@ -221,16 +234,19 @@ row with its cause; it is empty.
 - The `main_valid` mutant still counts as a survivor in sign-off's mutant
   check, which does not read the project's proof. Two more survive on the
   16-line part and the grade, as in release 1.3.
-- The grade's tightest paths are the lanes' payload gate enables, +0.065 ns
-  at slow, reached from the block tracker's `fresh` flag through the
-  lanes' checks of their lines; the precoder outputs keep +0.275 ns of
-  their 1.98 ns window.
-- The grade's `fabric_clk` mean lies 0.15 ns after the `clk` mean on the
+- The grade's tightest paths are the lanes' payload gate enables, +0.103 ns
+  at slow in release 1.1 (+0.065 ns in release 1.0), reached from the
+  block tracker's `fresh` flag through the lanes' checks of their lines;
+  the precoder outputs keep +0.276 ns of their 1.98 ns window.
+- The grade's `fabric_clk` mean lies 0.13 ns after the `clk` mean on the
   routed layout at slow, because its root delay is set from the tree's
   estimate; every path between the clocks met.
-- The grade's quarter load at 36.4% and idle at 7.3% rest on the bench's
+- The grade's quarter load at 36.4% and idle at 7.2% rest on the bench's
   activity, like the 140 MHz parts', and its SRAM power on their typical
   model.
+- Release 1.0 of the grade cannot be rebuilt: a build of its commit gives
+  another layout (run 44). Its sign-off stands for the layout that it
+  judged, whose digest is recorded.
 - Release 1.3 changes Metal1 to Metal5 and Via1 to Via4; the aim of
   changing Metal1 to Metal3 and Via1 to Via2 only was not met
   (`runs/31-release-1-3.rst`).
@@ -245,10 +261,10 @@ row with its cause; it is empty.
   `fabric_clk` (design review R28), and the bank capture registers sit at
   each bank's east end behind repair buffers; the 12-line part changes both.
 - Not run: the macros' power at any corner but typical, where it rests on
-  their Liberty models and is an estimate. (The kit's extra DRC rules, once
-  listed here as not run, ran in every `make signoff` of runs 31, 35 and
-  41 with 0 markers, and only the `--release` runs left them out; the
-  grade's configuration now runs them at a release too, run 43.)
+  their Liberty models and is an estimate. Not run either: the kit's
+  extra DRC rules in a `--release`, which leaves them out at this size
+  whatever the configuration says (run 48's ran 590 rules). Every `make
+  signoff` runs them, 862 rules with 0 markers in runs 31, 35, 41 and 48.
 - The 140 MHz releases' views have no Liberty model of shift mode; shift
   timing of those at the chip needs the netlist and SPEF. `make views` now
   writes shift models too (the grade's from run 45 on), checked against
@@ -262,7 +278,8 @@ row with its cause; it is empty.
 
 | Part and release | How to rebuild it |
 |---|---|
-| `dmt_encoder_f160` 1.0 | `make signoff` here, at commit 22ac7f1 or later with the same flow (the grade's flow to the repaired layout, views, `signoff` with `--record`, every project check, the pin comparison and the release-source proofs). Its GDS digest, with the stream's dates zeroed, is in `eco/dmt_encoder_f160_release_1_0.gds.sha256` (`eb1abfdf...07472173`) |
+| `dmt_encoder_f160` 1.1 | `make signoff` here, at commit da68f5e or later with the same flow (the grade's flow to the repaired layout, views, `signoff` with `--record`, every project check, the pin comparison and the release-source proofs), then `make check-release-f160-1.1`, which holds the GDS to `eco/dmt_encoder_f160_release_1_1.gds.sha256` (`218ac261...6fcc19`, the stream's dates zeroed) |
+| `dmt_encoder_f160` 1.0 | Not rebuilt byte for byte: a build of commit 22ac7f1 gives another layout (run 44). The digest that run 41 signed off is in `eco/dmt_encoder_f160_release_1_0.gds.sha256` (`eb1abfdf...07472173`) |
 | `dmt_encoder_l12` 1.0 | `make release-l12-1.0` here: a tree of commit 3a0edc2 in `build/release-l12-1.0`, built to its repaired GDS and held to `eco/dmt_encoder_l12_release_1_0.gds.sha256` (`e172b85d...ecca3243`). Its sign-off is that commit's `make signoff` |
 | `dmt_encoder` 1.3 | `make release-1.3` here: a tree of commit 0b480c4 in `build/release-1.3`, release 1.2 rebuilt inside it, the metal-only change, and the GDS held to `eco/release_1_3.gds.sha256`. Its sign-off is that commit's `make signoff` |
 | `dmt_encoder` 1.2 | `make release-1.2` here: a tree of commit dac5c69 in `build/release-1.2`, built to its repaired GDS and held to `eco/release_1_2.gds.sha256`. Its sign-off is that commit's `make signoff` |
@@ -322,7 +339,7 @@ part from `PART` and was seen to fail once on a bad input.
 | `scripts/cell_breakdown.tcl` | Placed cells by kind, and the hold cells at the macro inputs and on the paths from `pc_ready` | a routed database with one buffer of no known name added; run 34's database, whose `clk` pin buffer it did not know |
 | `scripts/check_lef.tcl` | The abstract: every port's pin on its edge and layer, supplies on TopMetal1 alone, Metal1 to Metal5 obstructed, nothing on TopMetal2 | the flow's own abstract with the strip below the core open; a TopMetal2 obstruction; another part's outline |
 | `scripts/check_ties.tcl` | Every tie net of the final database at most 8 pins within 100 um of its tie cell | the same database with the bound set to 40 um |
-| `scripts/gds_digest.py`, `make check-release-1.2`, `make check-release-1.3` | SHA-256 of a GDS with the stream's dates zeroed, against each release's record | a GDS cut short; run 27's GDS against release 1.2's digest |
+| `scripts/gds_digest.py`, `make check-release-1.2`, `make check-release-1.3`, `make check-release-f160-1.1` | SHA-256 of a GDS with the stream's dates zeroed, against each release's record | a GDS cut short; run 27's GDS against release 1.2's digest; run 44's GDS against the grade's release 1.1 |
 | `scripts/release_equiv.tcl` | Sequential equivalence of two RTL trees, registers matched by name, macros and clock gates cut at their pins | the 16-line top with `REVISION` 0x0107 (3 unproven cells at bit 2); the 12-line top with `REVISION` 0x0101 (3 unproven cells) |
 | `flow/checks.tcl` | After detailed placement: no net named like a cell; every logic cell within the spare reach | run 27's final database, with 140 such nets |
 | `flow/spares.tcl` | Every register with a spare flop of its own clock within the reach | the 12-line north band with every spare flop on `clk` (a `fabric_clk` register out of reach) |
