@@ -43,3 +43,4 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 46-f160-rebuilds-repeat,2026-12-21,7cd2b1f,make signoff ended by a machine restart in sign-off (27 checks passed; GDS digest 218ac261 as run 47's),0.103,0.000,0.065,,,,
 47-f160-rebuilds-repeat,2026-12-21,7cd2b1f,make place final eco (GDS digest 218ac261 as run 46's),0.103,0.000,0.065,,,,
 48-f160-release-1-1,2026-12-21,da68f5e,make signoff (160 MHz grade; eco variant; SIGNOFF PASS; every project check passed; GDS digest 218ac261 as runs 46 and 47),0.103,0.000,0.060,0,0,575724,33214
+49-releases-beside-f160-1-1,2026-12-21,7cd6b87 (releases from 0b480c4 and 3a0edc2),make release-1.3 and release-l12-1.0 (GDS digests equal) and signoff of the 16-line sources on release 1.3 (SIGNOFF PASS),0.369,0.000,0.077,0,0,565512,32475

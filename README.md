@@ -79,6 +79,8 @@ commits with every GDS digest equal to its record, and `signoff run
 signoff/dmt_encoder.toml`, which judges these sources against the rebuilt
 release 1.3, gave SIGNOFF PASS with 31 checks passed, `rtl`, `gatesim`,
 `frozen` and `record` among them, and `--release` SIGNOFF PASS with 31.
+Run 49 did all of this again beside release 1.1 of the grade, with the
+same results.
 
 ### 160 MHz grade against its targets
 
