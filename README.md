@@ -181,13 +181,17 @@ row with its cause; it is empty.
   is not covered.
 - The 12-line part's release 1.0 is rebuilt from its commit by `make
   release-l12-1.0`, as the 16-line releases are, since the grade changed
-  shared flow scripts. Run 42 rebuilt it, and release 1.3, with both GDS
-  digests equal to their records.
+  shared flow scripts. Runs 42 and 49 rebuilt it, and release 1.3, with
+  every GDS digest equal to its record.
+- The grade's build repeats: the clock tree step removes its rebuffer
+  chains in name order (run 44 found them removed in memory-address
+  order), and runs 46, 47 and 48 built one GDS from clean checkouts, held
+  by `make check-release-f160-1.1`.
 - CI (`.ci/run`) in a fresh clone with an empty HOME: 13 passed, 0 failed,
-  in 21 minutes 34 seconds on commit da68f5e, beside run 48's 8-thread
-  flow (15 minutes 25 seconds alone on e694ede), the grade's bench,
-  coverage, mutants and flow through placement with its pin comparison
-  among them.
+  in 22 minutes 6 seconds on commit 24015d9 with the machine otherwise
+  idle (21 minutes 34 seconds on da68f5e beside run 48's flow, 15 minutes
+  25 seconds on e694ede), the grade's bench, coverage, mutants and flow
+  through placement with its pin comparison among them.
 
 - The 12-line part's function: three beats a tone with `pc_valid` low in
   the fourth cycle, order words with positions 12 to 15 ignored and a field
@@ -226,6 +230,9 @@ row with its cause; it is empty.
   runs whatever the load.
 - The 12-line part's port-register skew is 0.455 ns against the 0.5 ns
   that sign-off allows.
+- CI took 22 minutes on 24015d9, above its 20-minute aim: the three parts'
+  bench, coverage and mutant runs follow one another and take about 16.5
+  minutes of it (mutants 350, 270 and 370 s).
 - The read side's tone register still spreads into the channels and the
   north band (about 30,000 um2 of it at placement). A placement region
   around it was tried and dropped, because the placers kept every other
