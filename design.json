@@ -63,10 +63,10 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=ready_gaps+payload_gaps+lag_off",
+      "+test=ready_gaps+payload_gaps+lag_off+lag_latency",
       "+test=order_rewrite+order_lines+sent_take+short_block +verilator+rand+reset+2",
       "+test=first_join+lane_off_skew+line_join+config+lane_rejoin+config_move",
-      "+test=desc_errors+revision+lead_off +id=444D5445 +revision=00000104",
+      "+test=desc_errors+revision+lead_off +id=444D5445 +revision=00000105",
       "+test=compute_reset+reset_skew+apply_after_start+early_apply+resync_apply",
       "+test=fabric_reset+reset_edges+wrong_low_number+early_join+held_join",
       "+test=single_line+odd_tones+symbol_wrap+wrong_zero_number+wrong_one_number+wrong_target_number",

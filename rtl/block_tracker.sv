@@ -29,6 +29,10 @@ module block_tracker #(
   input  logic [LANES-1:0]     take_buffer,
   input  logic [LANES-1:0]     take_adopt,
   input  logic [4*LANES-1:0]   take_lines,
+  input  logic [LANES-1:0]     last_take,
+  input  logic [LANES-1:0]     last_take_buffer,
+  input  logic [LANES-1:0]     at_last,
+  input  logic [LANES-1:0]     at_last_buffer,
   input  logic [LANES-1:0]     block_start,
   input  logic [7*LANES-1:0]   block_start_number,
   input  logic [4*LANES-1:0]   block_start_symbol,
@@ -55,7 +59,7 @@ module block_tracker #(
   output logic [15:0]          pending_lines,
   output logic                 pending_valid,
   output logic [6:0]           pending_target,
-  output logic                 tlast_allow,
+  output logic [1:0]           tlast_allow,
 
   // completed blocks to the tone reader
   output logic                 ready_valid,
@@ -119,6 +123,17 @@ module block_tracker #(
   logic [1:0]       counting_drop;
   logic [1:0]       mismatch_block;
   logic [1:0]       becomes_full;
+  logic [LANES-1:0] closed [2];
+  logic [LANES-1:0] closed_next [2];
+  logic [1:0]       closable;
+  logic [1:0]       closing;
+  logic             close_grant;
+  logic             close_grant_next;
+  logic [1:0]       close_wait;
+  logic [1:0]       close_wait_next;
+  logic             close_switch;
+  logic             close_desired;
+  logic             close_both;
   logic [6:0]       sent_number [2];
   logic [15:0]      sent_lines [2];
   logic             last_opened;
@@ -438,6 +453,39 @@ module block_tracker #(
     end
   end
 
+  // Close one open block at a time. A block closes once each lane of its tag
+  // has taken its last descriptor, and can close when each of them has taken
+  // it or waits at it. A closing block keeps the grant, and otherwise the
+  // older block keeps it unless it cannot close and the newer one can. A
+  // lane's tready follows the grant two cycles late, so a switch waits three
+  // cycles with neither block granted, and then looks again.
+  always_comb begin
+    logic [LANES-1:0] taken_here;
+    logic [LANES-1:0] waiting_here;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      taken_here = last_take & ~(last_take_buffer ^ {LANES{buffer[0]}});
+      waiting_here = at_last & ~(at_last_buffer ^ {LANES{buffer[0]}});
+      closed_next[buffer] = (freeing[buffer] | opening[buffer]) ? '0 : closed[buffer] | taken_here;
+      closing[buffer] = tag_valid[buffer] & ((closed[buffer] | taken_here | ~tag_active[buffer]) == '1);
+      closable[buffer] = tag_valid[buffer] & ((closed[buffer] | taken_here | waiting_here | ~tag_active[buffer]) == '1);
+    end
+    close_both = tag_valid[0] & tag_valid[1];
+    if (close_both) begin
+      if (closing[~last_opened]) begin
+        close_desired = ~last_opened;
+      end else if (closing[last_opened] | (~closable[~last_opened] & closable[last_opened])) begin
+        close_desired = last_opened;
+      end else begin
+        close_desired = ~last_opened;
+      end
+    end else begin
+      close_desired = tag_valid[1] | (~tag_valid[0] & close_grant);
+    end
+    close_switch = close_both & (close_desired != close_grant);
+    close_wait_next = close_switch ? close_wait + 2'd1 : 2'd0;
+    close_grant_next = (~close_both | (close_switch & (close_wait == 2'd3))) ? close_desired : close_grant;
+  end
+
   assign ready_valid = state[ready_pointer] == FULL;
   assign ready_buffer = ready_pointer;
   assign ready_number = sent_number[ready_pointer];
@@ -611,7 +659,8 @@ module block_tracker #(
   end
 
   // Per-lane flags of both buffers
-  assign flag_change = (|block_start) | (|take_start) | (|block_banked) | (|opening) | (|completing) | release_valid;
+  assign flag_change = (|block_start) | (|take_start) | (|last_take) | (|block_banked) | (|opening) | (|completing)
+                     | release_valid;
 
   clock_gate u_flag_gate (
     .clk       (clk),
@@ -625,6 +674,7 @@ module block_tracker #(
       for (int buffer = 0; buffer < 2; buffer++) begin
         started[buffer] <= '0;
         taken[buffer] <= '0;
+        closed[buffer] <= '0;
         banked[buffer] <= '0;
         synced[buffer] <= '0;
       end
@@ -632,6 +682,7 @@ module block_tracker #(
       for (int buffer = 0; buffer < 2; buffer++) begin
         started[buffer] <= started_next[buffer];
         taken[buffer] <= taken_next[buffer];
+        closed[buffer] <= closed_next[buffer];
         banked[buffer] <= banked_store[buffer];
         synced[buffer] <= synced_next[buffer];
       end
@@ -647,7 +698,9 @@ module block_tracker #(
       ready_pointer <= 1'b0;
       drop_until_zero <= 1'b0;
       fresh <= 1'b1;
-      tlast_allow <= 1'b0;
+      tlast_allow <= 2'b00;
+      close_grant <= 1'b0;
+      close_wait <= 2'd0;
       error_mismatch <= 1'b0;
       error_late <= '0;
       blocks_dropped <= 1'b0;
@@ -658,7 +711,13 @@ module block_tracker #(
       ready_pointer <= ready_pointer_next;
       drop_until_zero <= drop_until_zero_next;
       fresh <= 1'b0;
-      tlast_allow <= (state_next[0] != FULL) & (state_next[1] != FULL) & (reader_cycles_left <= 8'(READ_LEAD));
+      close_grant <= close_grant_next;
+      close_wait <= close_wait_next;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        tlast_allow[buffer] <= (state[1 - buffer] != FULL) & (state_next[1 - buffer] != FULL)
+                             & (reader_cycles_left <= 8'(READ_LEAD))
+                             & (~close_both | ((close_grant_next == buffer[0]) & (close_wait_next == 2'd0)));
+      end
       error_mismatch <= |mismatch_block;
       error_late <= late_flag;
       blocks_dropped <= |counting_drop;

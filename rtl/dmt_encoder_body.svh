@@ -31,6 +31,10 @@
   logic [LANES-1:0]     take_buffer;
   logic [LANES-1:0]     take_adopt;
   logic [4*LANES-1:0]   take_lines;
+  logic [LANES-1:0]     last_take;
+  logic [LANES-1:0]     last_take_buffer;
+  logic [LANES-1:0]     at_last;
+  logic [LANES-1:0]     at_last_buffer;
   logic [LANES-1:0]     next_buffer;
   logic [LANES-1:0]     next_grant;
   logic [1:0]           buffer_open;
@@ -39,7 +43,7 @@
   logic [15:0]          pending_lines;
   logic                 pending_valid;
   logic [6:0]           pending_target;
-  logic                 tlast_allow;
+  logic [1:0]           tlast_allow;
   logic [LANES-1:0]     block_start;
   logic [7*LANES-1:0]   block_start_number;
   logic [4*LANES-1:0]   block_start_symbol;
@@ -139,6 +143,7 @@
     ) u_lane (
       .clk                (clk),
       .rst_n              (compute_rst_n),
+      .control_rst_n      (control_rst_n),
       .scan_en            (scan_en),
       .pay_tdata          (fr_pay_tdata[32*k +: 32]),
       .pay_tvalid         (fr_pay_tvalid[k]),
@@ -171,6 +176,10 @@
       .take_buffer        (take_buffer[k]),
       .take_adopt         (take_adopt[k]),
       .take_lines         (take_lines[4*k +: 4]),
+      .last_take          (last_take[k]),
+      .last_take_buffer   (last_take_buffer[k]),
+      .at_last            (at_last[k]),
+      .at_last_buffer     (at_last_buffer[k]),
       .block_start        (block_start[k]),
       .block_start_number (block_start_number[7*k +: 7]),
       .block_start_symbol (block_start_symbol[4*k +: 4]),
@@ -223,6 +232,10 @@
     .take_buffer        (take_buffer),
     .take_adopt         (take_adopt),
     .take_lines         (take_lines),
+    .last_take          (last_take),
+    .last_take_buffer   (last_take_buffer),
+    .at_last            (at_last),
+    .at_last_buffer     (at_last_buffer),
     .block_start        (block_start),
     .block_start_number (block_start_number),
     .block_start_symbol (block_start_symbol),

@@ -5,6 +5,7 @@ module encoder_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        control_rst_n,
   input  logic        scan_en,
 
   // framer payload stream
@@ -33,7 +34,7 @@ module encoder_lane #(
   input  logic [3:0]  pending_lines,
   input  logic        pending_valid,
   input  logic [6:0]  pending_target,
-  input  logic        tlast_allow,
+  input  logic [1:0]  tlast_allow,
 
   // common resynchronization with the other lanes
   input  logic        restart_common,
@@ -47,6 +48,10 @@ module encoder_lane #(
   output logic        take_buffer,
   output logic        take_adopt,
   output logic [3:0]  take_lines,
+  output logic        last_take,
+  output logic        last_take_buffer,
+  output logic        at_last,
+  output logic        at_last_buffer,
   output logic        block_start,
   output logic [6:0]  block_start_number,
   output logic [3:0]  block_start_symbol,
@@ -87,6 +92,7 @@ module encoder_lane #(
   logic             take_now;
   logic             restart_take;
   logic             take_clk;
+  logic             last_clk;
   logic             start_wait;
   logic             first_left;
 
@@ -190,6 +196,8 @@ module encoder_lane #(
   logic             restart_clk;
   logic             payload_restarting;
   logic             payload_found;
+  logic             payload_lost;
+  logic             lost_start;
   logic [3:0]       payload_symbol;
   logic             payload_primed;
   logic             payload_holding;
@@ -384,8 +392,8 @@ module encoder_lane #(
   // A block's last descriptor waits for the reader, its first for a buffer.
   // The grant is stale until the tracker has recorded the previous start,
   // so a block's first descriptor also waits for that.
-  assign accept_idle = in_block ? ~last_now | tlast_allow : first_allowed & ~start_wait;
-  assign accept_fire = ~last_after_fire | tlast_allow;
+  assign accept_idle = in_block ? ~last_now | tlast_allow[block_buffer] : first_allowed & ~start_wait;
+  assign accept_fire = ~last_after_fire | tlast_allow[block_buffer];
   assign accept_fire_last = next_grant & ~leaving & ~lane_join & ~restart_look & in_block & ~start_wait;
 
   always_comb begin
@@ -437,10 +445,34 @@ module encoder_lane #(
     .gated_clk (take_clk)
   );
 
+  clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (desc_fire & desc_tlast),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
   always_ff @(posedge take_clk) begin
     take_buffer <= next_buffer;
     take_adopt <= leave_start | (pending_valid & input_target);
     take_lines <= leave_start ? pending_lines : input_lines;
+  end
+
+  // Report the take of a block's last descriptor, and a lane that stands at
+  // its block's last position, for the order in which blocks close
+  assign at_last = in_block & last_now;
+  assign at_last_buffer = block_buffer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_take <= 1'b0;
+    end else begin
+      last_take <= desc_fire & desc_tlast;
+    end
+  end
+
+  always_ff @(posedge last_clk) begin
+    last_take_buffer <= in_block ? block_buffer : next_buffer;
   end
 
   // Count descriptors of the block as they are taken
@@ -606,8 +638,13 @@ module encoder_lane #(
   assign rejoin_start = ~synced & ~restarting & ~common_now & payload_stale & boundary_known & ~in_block
                       & ~main_valid & ~desc_tready & offer_seen & offer_zero;
 
+  // A lane that was off when a compute reset cleared payload words that it
+  // held does not know where its payload stands, so it resynchronizes alone
+  // when it comes back
+  assign lost_start = ~idle & ~synced & ~restarting & ~common_now & payload_lost;
+
   // Clock the restart state only while a restart can be under way
-  assign restart_enable = restarting | common | decided | restart_found | restart_common | rejoin_start
+  assign restart_enable = restarting | common | decided | restart_found | restart_common | rejoin_start | lost_start
                         | (main_valid & main_first & ~synced);
 
   clock_gate u_restart_gate (
@@ -631,7 +668,7 @@ module encoder_lane #(
       decided <= 1'b0;
       restart_found <= 1'b0;
     end else begin
-      if (alone_start | common_start | rejoin_start) begin
+      if (alone_start | common_start | rejoin_start | lost_start) begin
         restarting <= 1'b1;
       end else if (advance & main_first & first_synced) begin
         restarting <= 1'b0;
@@ -647,7 +684,7 @@ module encoder_lane #(
       if (rejoin_start) begin
         decided <= 1'b1;
         chosen_symbol <= offer_symbol;
-      end else if (alone_start | common_start | (~restarting & ~payload_restarting)) begin
+      end else if (alone_start | common_start | lost_start | (~restarting & ~payload_restarting)) begin
         decided <= 1'b0;
       end else if (both_found & ~common_now) begin
         decided <= 1'b1;
@@ -681,6 +718,7 @@ module encoder_lane #(
   payload_buffer u_payload (
     .clk             (clk),
     .rst_n           (rst_n),
+    .control_rst_n   (control_rst_n),
     .scan_en         (scan_en),
     .pay_tdata       (pay_tdata),
     .pay_tvalid      (pay_tvalid),
@@ -703,6 +741,7 @@ module encoder_lane #(
     .found_symbol    (payload_symbol),
     .primed          (payload_primed),
     .holding         (payload_holding),
+    .lost            (payload_lost),
     .window          (window),
     .hold            (hold)
   );

@@ -3,6 +3,7 @@
 module payload_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        control_rst_n,
   input  logic        scan_en,
 
   // framer payload stream
@@ -31,6 +32,7 @@ module payload_buffer (
   output logic [3:0]  found_symbol,
   output logic        primed,
   output logic        holding,
+  output logic        lost,
 
   // extraction
   output logic [15:0] window,
@@ -95,9 +97,9 @@ module payload_buffer (
   logic        stale_head;
   logic        stale_wait;
   logic        stale_drop;
+  logic        stale_last;
   logic        bits_ready;
   logic        symbol_begin;
-  logic        restart;
 
   // resynchronization to a symbol number
   logic        discarding;
@@ -112,6 +114,11 @@ module payload_buffer (
   logic        buffered_last;
   logic        stop;
   logic        restart_clk;
+
+  // words lost to a compute reset
+  logic        kept;
+  logic        kept_clk;
+  logic        settled;
 
   assign fire = pay_tvalid & pay_tready;
 
@@ -132,21 +139,22 @@ module payload_buffer (
 
   // A symbol starts in the word after the previous symbol's tlast word. When
   // that word is the low word, skip it at once and read from the high word.
-  // Otherwise discard the words of earlier symbols one a cycle, a symbol 1
-  // to 7 behind counting as earlier, as the restart does. The symbol number
-  // rather than the tlast word decides, so that a block with a wrong number
-  // that took bits across a symbol boundary, or started a symbol early,
-  // leaves the payload aligned at the next block 0.
+  // Otherwise, while a symbol is still open, discard its words through its
+  // tlast word, and no further. A block with a wrong number that took bits
+  // across a symbol boundary, or started a symbol early, thus leaves the
+  // payload aligned at the next block 0. Only a symbol 1 to 7 behind the
+  // block's counts, so that a block 0 in the middle of a symbol keeps it.
   assign low_distance = start_symbol - low_symbol;
   assign head_distance = start_symbol - head_symbol;
   assign low_behind = (low_distance != 4'd0) & ~low_distance[3];
   assign head_behind = (head_distance != 4'd0) & ~head_distance[3];
   assign skip = symbol_start & symbol_open & ~dropping & (word_count != 2'd0) & low_last & low_behind;
-  assign stale_head = symbol_start & ~skip & ~dropping & ~restarting & head_valid & head_behind;
+  assign stale_head = symbol_start & symbol_open & ~skip & ~dropping & ~restarting & head_valid & head_behind;
 
   // Discard from the cycle after, while the symbol start waits, so that the
   // word clock enables do not wait for the lane's symbol start
-  assign stale_drop = stale_wait & ~dropping & ~restarting & head_valid & head_behind;
+  assign stale_drop = stale_wait & symbol_open & ~dropping & ~restarting & head_valid;
+  assign stale_last = stale_drop & dropped_last;
   assign symbol_begin = advance & symbol_start;
 
   // consume bits, retire the low word when it is used up
@@ -247,11 +255,28 @@ module payload_buffer (
   // know how many were taken. A lane that restarts together with the others
   // flushes them, so that it discards through the next tlast word it takes,
   // not through the previous symbol's last word. Reset starts in the dropping
-  // state, so a lane active after reset discards payload through the next
-  // tlast word. A lane that is off with nothing taken forgets that, so it
-  // starts in step. A lane that comes back at a block 0 with words kept
-  // seeks that block's symbol instead, and abandons any drop under way.
-  assign restart = idle & (word_count == 2'd0) & (fifo_count == 2'd0);
+  // state, which lasts while the lane is off. A lane that comes back at a
+  // block 0 with words kept, in the middle of a drop or seek, or after a
+  // reset, seeks that block's symbol instead.
+
+  // Record whether the lane held words when a compute reset came, since the
+  // reset clears them and the lane then cannot tell where its stream stands.
+  // The record holds through the reset. The control reset, which comes with
+  // the compute reset at power-up, clears it.
+  clock_gate u_kept_gate (
+    .clk       (clk),
+    .enable    (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      kept <= 1'b0;
+    end else begin
+      kept <= head_valid;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,8 +288,20 @@ module payload_buffer (
       symbol_open <= 1'b1;
       pay_tready <= 1'b0;
       stale_wait <= 1'b0;
+      settled <= 1'b0;
+      lost <= 1'b0;
     end else begin
       stale_wait <= stale_head;
+      settled <= 1'b1;
+
+      // Take the record in the first cycle after reset, and forget it once
+      // the lane has found a symbol boundary
+      if (drop_done | flush | seek) begin
+        lost <= 1'b0;
+      end else if (!settled) begin
+        lost <= kept;
+      end
+
       fifo_count <= flush ? 2'd0 : fifo_count_next;
       word_count <= flush ? 2'd0 : word_count_next;
       head <= head ^ shift;
@@ -276,15 +313,19 @@ module payload_buffer (
         offset <= offset_sum[4:0];
       end
 
-      if (restart | drop_done | seek) begin
+      if (drop_done | seek) begin
         dropping <= 1'b0;
       end else if (drop_start | flush) begin
         dropping <= 1'b1;
       end
 
-      if (restart | drop_done | last_consumed | flush | seek) begin
+      // A symbol is open from its start, or from bits taken past a tlast
+      // word, until the lane passes its tlast word
+      if (drop_done | flush | seek | stale_last) begin
         symbol_open <= 1'b0;
-      end else if (symbol_begin) begin
+      end else if (last_consumed) begin
+        symbol_open <= offset_sum[4:0] != 5'd0;
+      end else if (symbol_begin | (advance & (take != 5'd0))) begin
         symbol_open <= 1'b1;
       end
     end
@@ -304,7 +345,7 @@ module payload_buffer (
       restarting <= 1'b1;
       found_symbol <= 4'd0;
     end else begin
-      if (restart | symbol_match) begin
+      if (symbol_match) begin
         restarting <= 1'b0;
       end else if (drop_start | seek) begin
         restarting <= 1'b1;
