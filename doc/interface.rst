@@ -120,11 +120,16 @@ the first payload word after the word that carries ``fr_pay_tlast``, and the
 bits of the ``fr_pay_tlast`` word beyond those that the symbol's descriptors
 take are discarded. Every symbol of an active lane has at least one payload
 word, the last with ``fr_pay_tlast``, even when its descriptors take no bits.
-If the oldest payload word that a lane has not used up carries another
-symbol number than a block 0 that starts, the lane discards payload words
-through the next word with ``fr_pay_tlast``. This realigns the payload after
-a block 0 that came with a wrong block number and took the rest of a
-``fr_pay_tlast`` word as bits. The number of bits that a descriptor takes depends on its place in its
+A symbol is open from its first block 0, or from bits taken past a
+``fr_pay_tlast`` word, until the lane has passed the symbol's
+``fr_pay_tlast`` word. When a block 0 starts while a symbol is open whose
+number is 1 to 7 behind the block's, the lane discards payload words through
+that symbol's ``fr_pay_tlast`` word and no further. This realigns the payload
+after a block 0 that came with a wrong block number and took bits across a
+symbol boundary. A wrong symbol number on a block 0 does not move the
+payload.
+
+The number of bits that a descriptor takes depends on its place in its
 line's trellis pair:
 
 =====================================  ==============================
@@ -189,6 +194,17 @@ buffers wait for the read side, and it takes the last descriptor of a block
 only so late that the read side can start the block at once. A lane that is
 not active holds both ``tready`` outputs low.
 
+When two blocks are being written at once, as when a lane switched off at a
+block 0 still finishes the block before, only one of them may close at a
+time. A block closes once every lane of it has taken its last descriptor.
+The older block goes first while each of its lanes has taken its last
+descriptor or is offered it next, and otherwise the newer block goes first
+once each of its lanes has. A lane of the other block then waits at its last
+descriptor, with ``fr_desc_tready`` low, until the read side is about to
+finish the block that closed. The framer must therefore not hold a lane's
+last descriptor of a block until other lanes have taken the last descriptor
+of a later block.
+
 The payload stream must keep up with the descriptors: the latency limits
 below hold while ``fr_pay_tvalid`` is high whenever ``fr_pay_tready`` is.
 
@@ -249,6 +265,22 @@ resynchronization, or still holds payload words from before it left, it first
 discards the payload words that it holds or is offered whose symbol number
 differs from that block's, so its bits start with the block's symbol.
 
+A lane that is not active when ``rst_n`` ends does not take part. If it was
+active or held payload words when the reset came, the reset has cleared its
+words, and the lane cannot tell where its streams stand. When it becomes
+active again, at any block, it resynchronizes alone in the three steps above,
+and its lines are sent as zeros until it restarts. It thereby discards what
+the framer still offers of the block and the symbol that the reset cut, and
+the rest of a symbol whose first words the reset cleared. Otherwise the lane
+comes back as one that left in the middle of a resynchronization. At a
+block 0 it first discards the payload words that it is offered whose
+symbol number differs from that block's, such as the ``fr_pay_tlast`` word of
+a symbol whose bits it had all taken, so its bits start with the block's
+symbol. At another block it resynchronizes alone. The control reset, which
+comes with the compute reset at power-up, clears the record of which lanes
+were active or held words, so a lane that becomes active for the first time
+after power-up comes back as one that held none.
+
 Symbol numbers
 ~~~~~~~~~~~~~~
 
@@ -287,7 +319,8 @@ symbols of its last symbol, or bring it back at a block 0.
 
 A lane that restarts together with the other lanes, after a compute reset or
 when it comes on while no lane is active, discards every held word first, so
-neither rule applies to it.
+neither rule applies to it. A lane that is off when a compute reset ends is
+covered in `Resynchronization`_.
 
 Precoder bus
 ------------
@@ -380,7 +413,7 @@ is not counted. Release 1.2
 counted a block in the cycle after its last beat was first put on the bus,
 whether or not the precoder had taken it.
 
-``REVISION`` reads 0x0000_0104 in release 1.4, and the table in `Registers
+``REVISION`` reads 0x0000_0105 in release 1.5, and the table in `Registers
 at three lanes`_ gives every part's values. Its bits come from tie cells, not
 registers, so no reset changes it.
 
@@ -595,14 +628,25 @@ Part (``ID``)              ``REVISION``  Release  Function
                                                   block starts, adoption,
                                                   ``LINE`` of a late
                                                   ``APPLY`` and payload
-                                                  realignment that this
+                                                  realignment of that
+                                                  release
+16-line (0x444D_5445)      0x0000_0105   1.5      As release 1.4, with the
+                                                  payload realignment, the
+                                                  return of a lane that was
+                                                  off at a compute reset
+                                                  and the order in which
+                                                  blocks close that this
                                                   document gives
 12-line (0x444D_3132)      0x0000_0100   1.0      As release 1.3 of the 16-line
                                                   part
 12-line (0x444D_3132)      0x0000_0101   1.1      As release 1.4 of the 16-line
                                                   part
+12-line (0x444D_3132)      0x0000_0102   1.2      As release 1.5 of the 16-line
+                                                  part
 16-line, 160 MHz grade     0x0000_0180   1.0,     As release 1.3. Bit 7 set
 (0x444D_5445)                            1.1      marks the 160 MHz grade
 16-line, 160 MHz grade     0x0000_0182   1.2      As release 1.4. Bit 7 set
+(0x444D_5445)                                     marks the 160 MHz grade
+16-line, 160 MHz grade     0x0000_0183   1.3      As release 1.5. Bit 7 set
 (0x444D_5445)                                     marks the 160 MHz grade
 =========================  ============  =======  =============================

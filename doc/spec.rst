@@ -88,6 +88,25 @@ stale until then. A take of block ``T`` after an ``APPLY`` adopts the
 pending configuration, and a lane whose lines differ from its block's tag,
 at the take or after a late adoption, sets its ``LINE`` flag.
 
+Both buffers are written at once when a lane that is switched off at a block
+0 still finishes the block before it, and the block that closes second would
+then wait for the first to be read. The tracker therefore lets one block
+close at a time. Each lane reports when it stands at its block's last
+descriptor and when it takes it. A block can close when every lane of its
+tag has taken its last descriptor or stands at it, and it is closing once
+every one has taken it. A closing block keeps the grant, and otherwise the
+older block keeps it unless it cannot close and the newer one can. A lane's
+``tready`` follows its buffer's bit of ``tlast_allow`` two cycles late, so a
+change of grant leaves both blocks without it for three cycles, after which
+the tracker decides again with every last descriptor taken meanwhile
+counted. In steady traffic the older block has closed long before any lane
+reaches the newer block's last descriptor, so the grant costs no throughput.
+
+A compute reset clears the payload words that each lane holds. A register
+outside that reset, cleared by the control reset, records which lanes were
+active or held words when it came, and such a lane, if it is off after the
+reset, resynchronizes alone when it comes back.
+
 Bank reads
 ~~~~~~~~~~
 

@@ -259,10 +259,10 @@ module payload_buffer (
   // block 0 with words kept, in the middle of a drop or seek, or after a
   // reset, seeks that block's symbol instead.
 
-  // Record whether the lane held words when a compute reset came, since the
-  // reset clears them and the lane then cannot tell where its stream stands.
-  // The record holds through the reset. The control reset, which comes with
-  // the compute reset at power-up, clears it.
+  // Record whether the lane was active or held words when a compute reset
+  // came, since the reset clears its words and the lane then cannot tell
+  // where its stream stands. The record holds through the reset. The
+  // control reset, which comes with the compute reset at power-up, clears it.
   clock_gate u_kept_gate (
     .clk       (clk),
     .enable    (rst_n),
@@ -274,7 +274,7 @@ module payload_buffer (
     if (!control_rst_n) begin
       kept <= 1'b0;
     end else begin
-      kept <= head_valid;
+      kept <= head_valid | ~idle;
     end
   end
 
