@@ -673,8 +673,9 @@ the surviving mutants found F5.
        ``tlast_allow`` counts only complete blocks, a cycle late, and a
        lane's ``tready`` is a register.
      - medium
-     - None yet. A rule that lets a lane in the newer buffer take its
-       last descriptor only once the older block is complete was tried
-       and broke two bench lines, because buffers are claimed in the order
-       of the lanes' takes, not of block numbers.
-     - ``lag_latency``, a listed miss outside the bench lines
+     - The tracker lets one block close at a time: a lane waits at the
+       other block's last descriptor until the read side is about to
+       finish the block that closed (releases 1.5, 1.2 and 1.3). Holding
+       the newer block until the older one completes would deadlock a
+       framer that offers the lagging lane's block only later.
+     - ``lag_latency`` (bench line of ``lag_off``)

@@ -129,6 +129,7 @@ module encoder_lane #(
   logic             main_terminating;
   logic             main_lone;
   logic [3:0]       main_symbol;
+  logic [3:0]       last_symbol;
   logic             main_tlast;
   logic             main_first;
   logic             main_buffer;
@@ -603,6 +604,7 @@ module encoder_lane #(
       block_synced <= 1'b0;
       boundary_known <= 1'b0;
       block_lines <= 4'd0;
+      last_symbol <= 4'd0;
     end else if (idle) begin
       synced <= 1'b0;
       block_synced <= 1'b0;
@@ -612,6 +614,7 @@ module encoder_lane #(
         synced <= first_synced;
         block_synced <= first_synced;
         block_lines <= main_lines;
+        last_symbol <= main_symbol;
       end
       if (main_tlast) begin
         boundary_known <= 1'b1;
@@ -728,6 +731,7 @@ module encoder_lane #(
     .idle            (idle),
     .symbol_start    (main_valid & symbol_start),
     .start_symbol    (main_symbol),
+    .last_symbol     (last_symbol),
     .need            (main_valid ? need : 5'd0),
     .advance         (advance),
     .take            (take),

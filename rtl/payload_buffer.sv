@@ -17,6 +17,7 @@ module payload_buffer (
   input  logic        idle,
   input  logic        symbol_start,
   input  logic [3:0]  start_symbol,
+  input  logic [3:0]  last_symbol,
   input  logic [4:0]  need,
   input  logic        advance,
   input  logic [4:0]  take,
@@ -97,7 +98,14 @@ module payload_buffer (
   logic        stale_head;
   logic        stale_wait;
   logic        stale_drop;
-  logic        stale_last;
+  logic [3:0]  low_lead;
+  logic [3:0]  head_lead;
+  logic [3:0]  high_lead;
+  logic [3:0]  high_distance;
+  logic [3:0]  high_symbol;
+  logic        low_stale;
+  logic        head_stale;
+  logic        high_stale;
   logic        bits_ready;
   logic        symbol_begin;
 
@@ -137,24 +145,33 @@ module payload_buffer (
   assign drop_done = (drop_word | drop_head) & dropped_last & dropping;
   assign found_now = drop_done & restarting;
 
-  // A symbol starts in the word after the previous symbol's tlast word. When
-  // that word is the low word, skip it at once and read from the high word.
-  // Otherwise, while a symbol is still open, discard its words through its
-  // tlast word, and no further. A block with a wrong number that took bits
-  // across a symbol boundary, or started a symbol early, thus leaves the
-  // payload aligned at the next block 0. Only a symbol 1 to 7 behind the
-  // block's counts, so that a block 0 in the middle of a symbol keeps it.
+  // A symbol starts in the word after the previous symbol's tlast word. At a
+  // block 0, a word is stale when its symbol is 1 to 7 behind the block's and
+  // no later than that of the block before, whose descriptors have used the
+  // symbol up. A stale tlast word in the low word is skipped at once, and
+  // other stale words are discarded one a cycle. A wrong number on the block
+  // 0 thus leaves the payload alone, and a block with a wrong number that
+  // took bits across a symbol boundary, or none of a symbol, leaves it
+  // aligned at the next block 0.
+  assign high_symbol = head ? word_symbol0 : word_symbol1;
   assign low_distance = start_symbol - low_symbol;
   assign head_distance = start_symbol - head_symbol;
+  assign high_distance = start_symbol - high_symbol;
+  assign low_lead = last_symbol - low_symbol;
+  assign head_lead = last_symbol - head_symbol;
+  assign high_lead = last_symbol - high_symbol;
   assign low_behind = (low_distance != 4'd0) & ~low_distance[3];
   assign head_behind = (head_distance != 4'd0) & ~head_distance[3];
-  assign skip = symbol_start & symbol_open & ~dropping & (word_count != 2'd0) & low_last & low_behind;
-  assign stale_head = symbol_start & symbol_open & ~skip & ~dropping & ~restarting & head_valid & head_behind;
+  assign low_stale = low_behind & ~low_lead[3];
+  assign head_stale = head_behind & ~head_lead[3];
+  assign high_stale = (high_distance != 4'd0) & ~high_distance[3] & ~high_lead[3];
+  assign skip = symbol_start & ~dropping & (word_count != 2'd0) & low_last & low_stale
+              & ~((word_count == 2'd2) & high_stale);
+  assign stale_head = symbol_start & ~skip & ~dropping & ~restarting & head_valid & head_stale;
 
   // Discard from the cycle after, while the symbol start waits, so that the
   // word clock enables do not wait for the lane's symbol start
-  assign stale_drop = stale_wait & symbol_open & ~dropping & ~restarting & head_valid;
-  assign stale_last = stale_drop & dropped_last;
+  assign stale_drop = stale_wait & ~dropping & ~restarting & head_valid & head_stale;
   assign symbol_begin = advance & symbol_start;
 
   // consume bits, retire the low word when it is used up
@@ -261,8 +278,9 @@ module payload_buffer (
 
   // Record whether the lane was active or held words when a compute reset
   // came, since the reset clears its words and the lane then cannot tell
-  // where its stream stands. The record holds through the reset. The
-  // control reset, which comes with the compute reset at power-up, clears it.
+  // where its stream stands. The record holds through the reset, and through
+  // further resets until the lane finds a symbol boundary. The control reset,
+  // which comes with the compute reset at power-up, clears it.
   clock_gate u_kept_gate (
     .clk       (clk),
     .enable    (rst_n),
@@ -274,7 +292,7 @@ module payload_buffer (
     if (!control_rst_n) begin
       kept <= 1'b0;
     end else begin
-      kept <= head_valid | ~idle;
+      kept <= head_valid | ~idle | lost;
     end
   end
 
@@ -321,7 +339,7 @@ module payload_buffer (
 
       // A symbol is open from its start, or from bits taken past a tlast
       // word, until the lane passes its tlast word
-      if (drop_done | flush | seek | stale_last) begin
+      if (drop_done | flush | seek) begin
         symbol_open <= 1'b0;
       end else if (last_consumed) begin
         symbol_open <= offset_sum[4:0] != 5'd0;
@@ -358,7 +376,7 @@ module payload_buffer (
 
   assign found = restarting & ~dropping;
   assign primed = ~restarting & (word_count != 2'd0);
-  assign holding = head_valid;
+  assign holding = head_valid | symbol_open;
 
   // extraction window and bit supply
   assign window_source = {high_word, low_word};
@@ -373,7 +391,7 @@ module payload_buffer (
   // Hold a descriptor while its bits are missing, and a symbol start until
   // the words of earlier symbols have gone and, after an open symbol, a word
   // has come
-  assign hold = (symbol_start & symbol_open & ~skip & ~head_valid) | stale_head
+  assign hold = (symbol_start & ((skip & (word_count != 2'd2)) | (symbol_open & ~skip & ~head_valid))) | stale_head
               | ((need != 5'd0) & (dropping | restarting | ~bits_ready));
 
 endmodule
