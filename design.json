@@ -63,15 +63,15 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=ready_gaps+payload_gaps+lag_off+lag_latency",
-      "+test=order_rewrite+order_lines+sent_take+short_block +verilator+rand+reset+2",
+      "+test=ready_gaps+payload_gaps+lag_off",
+      "+test=order_rewrite+order_lines+sent_take+short_block+lag_lead_latency+lag_latency +verilator+rand+reset+2",
       "+test=first_join+lane_off_skew+line_join+config+lane_rejoin+config_move",
-      "+test=desc_errors+revision+lead_off +id=444D5445 +revision=00000105",
-      "+test=compute_reset+reset_skew+apply_after_start+early_apply+resync_apply",
+      "+test=desc_errors+revision+lead_off+off_reset_words+off_reset_tlast+off_reset_block +id=444D5445 +revision=00000105",
+      "+test=compute_reset+reset_skew+apply_after_start+early_apply+resync_apply+lost_once+lost_twice",
       "+test=fabric_reset+reset_edges+wrong_low_number+early_join+held_join",
-      "+test=single_line+odd_tones+symbol_wrap+wrong_zero_number+wrong_one_number+wrong_target_number",
+      "+test=single_line+odd_tones+symbol_wrap+wrong_zero_number+wrong_one_number+wrong_target_number+ahead_number+far_ahead_number+ahead_number_spare",
       "+test=error_phases",
-      "+test=flag_clear+late_apply+replaced+late_apply_flag+late_other+symbol_start_flag+held_start_flag"
+      "+test=flag_clear+late_apply+replaced+late_apply_flag+late_other+symbol_start_flag+held_start_flag+zero_symbol+zero_wrong_number+zero_wrong_exact"
     ]
   },
   "spec": "doc/spec.rst",

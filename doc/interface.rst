@@ -224,7 +224,10 @@ Throughput              445.3  Million line-tones per second on the precoder
                                four cycles)
 ======================  =====  =================================================
 
-Both latencies apply to blocks without protocol errors.
+Both latencies apply to blocks without protocol errors. At the first block 0
+after one, a lane that discards stale payload words (see `Blocks and
+symbols`_) takes about a cycle for each word, and the lane latency does not
+hold for the descriptors that wait meanwhile.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~
@@ -276,7 +279,9 @@ comes back as one that left in the middle of a resynchronization. At a
 block 0 it first discards the payload words that it is offered whose
 symbol number differs from that block's, such as the ``fr_pay_tlast`` word of
 a symbol whose bits it had all taken, so its bits start with the block's
-symbol. At another block it resynchronizes alone. The control reset, which
+symbol. A word of a symbol 16 symbols earlier, or any multiple of 16,
+carries the block's number and is taken, as `Symbol numbers`_ says of held
+words. At another block it resynchronizes alone. The control reset, which
 comes with the compute reset at power-up, clears the record of which lanes
 were active or held words, so a lane that becomes active for the first time
 after power-up comes back as one that held none.

@@ -93,6 +93,10 @@ module encoder_lane #(
   logic             restart_take;
   logic             take_clk;
   logic             last_clk;
+  logic             cut_clk;
+  logic             cut_lost_clk;
+  logic             block_kept;
+  logic             block_lost;
   logic             start_wait;
   logic             first_left;
 
@@ -430,7 +434,7 @@ module encoder_lane #(
       block_start <= (advance & main_first & ~quiet_first) | leave_start;
       first_left <= (advance & main_first) | leave_start;
       start_wait <= take_now | (start_wait & ~take_start & ~first_left);
-      take_start <= (desc_fire & ~in_block & (~common_now | restart_take)) | leave_start;
+      take_start <= (desc_fire & ~in_block & (~common_now | restart_take) & (boundary_known | tlast_taken)) | leave_start;
     end
   end
 
@@ -474,6 +478,40 @@ module encoder_lane #(
 
   always_ff @(posedge last_clk) begin
     last_take_buffer <= in_block ? block_buffer : next_buffer;
+  end
+
+  // Record whether the lane was inside a block when a compute reset came, so
+  // that a lane off after it treats what the framer still offers of that
+  // block as no block of its own. The record holds through the reset, until
+  // the lane takes a descriptor with tlast. The control reset clears it.
+  clock_gate u_cut_gate (
+    .clk       (clk),
+    .enable    (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      block_kept <= 1'b0;
+    end else begin
+      block_kept <= in_block | block_lost;
+    end
+  end
+
+  clock_gate u_cut_lost_gate (
+    .clk       (clk),
+    .enable    (~rst_n | (desc_fire & desc_tlast)),
+    .scan_en   (scan_en),
+    .gated_clk (cut_lost_clk)
+  );
+
+  always_ff @(posedge cut_lost_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      block_lost <= 1'b0;
+    end else begin
+      block_lost <= ~rst_n & block_kept;
+    end
   end
 
   // Count descriptors of the block as they are taken
@@ -528,7 +566,7 @@ module encoder_lane #(
 
   // A common resynchronization opens no buffer for the blocks it discards
   assign common_now = common | restart_common;
-  assign quiet_first = ~first_synced & common_now;
+  assign quiet_first = ~first_synced & (common_now | ~boundary_known);
   assign desc_quiet = main_first ? quiet_first : block_quiet;
 
   // Protocol checks
@@ -593,7 +631,7 @@ module encoder_lane #(
   // descriptor, and once when the lane goes idle
   clock_gate u_sync_gate (
     .clk       (clk),
-    .enable    ((main_valid & (main_first | main_tlast)) | (idle & (synced | block_synced | ~boundary_known))),
+    .enable    ((main_valid & (main_first | main_tlast)) | (idle & (synced | block_synced | (~boundary_known & ~block_lost)))),
     .scan_en   (scan_en),
     .gated_clk (sync_clk)
   );
@@ -608,7 +646,7 @@ module encoder_lane #(
     end else if (idle) begin
       synced <= 1'b0;
       block_synced <= 1'b0;
-      boundary_known <= 1'b1;
+      boundary_known <= ~block_lost;
     end else if (advance) begin
       if (main_first) begin
         synced <= first_synced;

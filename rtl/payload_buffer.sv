@@ -126,7 +126,7 @@ module payload_buffer (
   // words lost to a compute reset
   logic        kept;
   logic        kept_clk;
-  logic        settled;
+  logic        lost_clk;
 
   assign fire = pay_tvalid & pay_tready;
 
@@ -296,6 +296,24 @@ module payload_buffer (
     end
   end
 
+  // Take the record while the compute domain is in reset, so that it is
+  // there from the first cycle after, and forget it once the lane has found
+  // a symbol boundary
+  clock_gate u_lost_gate (
+    .clk       (clk),
+    .enable    (~rst_n | drop_done | flush | seek),
+    .scan_en   (scan_en),
+    .gated_clk (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      lost <= 1'b0;
+    end else begin
+      lost <= ~rst_n & kept;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= 2'd0;
@@ -306,19 +324,8 @@ module payload_buffer (
       symbol_open <= 1'b1;
       pay_tready <= 1'b0;
       stale_wait <= 1'b0;
-      settled <= 1'b0;
-      lost <= 1'b0;
     end else begin
       stale_wait <= stale_head;
-      settled <= 1'b1;
-
-      // Take the record in the first cycle after reset, and forget it once
-      // the lane has found a symbol boundary
-      if (drop_done | flush | seek) begin
-        lost <= 1'b0;
-      end else if (!settled) begin
-        lost <= kept;
-      end
 
       fifo_count <= flush ? 2'd0 : fifo_count_next;
       word_count <= flush ? 2'd0 : word_count_next;
