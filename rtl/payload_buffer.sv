@@ -127,6 +127,7 @@ module payload_buffer (
   logic        kept;
   logic        kept_clk;
   logic        lost_clk;
+  logic        awake;
 
   assign fire = pay_tvalid & pay_tready;
 
@@ -280,7 +281,9 @@ module payload_buffer (
   // came, since the reset clears its words and the lane then cannot tell
   // where its stream stands. The record holds through the reset, and through
   // further resets until the lane finds a symbol boundary. The control reset,
-  // which comes with the compute reset at power-up, clears it.
+  // which comes with the compute reset at power-up, clears it. Whether the
+  // lane was active is taken a cycle late, from a register, since a lane
+  // takes no word in its first active cycle.
   clock_gate u_kept_gate (
     .clk       (clk),
     .enable    (rst_n),
@@ -292,7 +295,7 @@ module payload_buffer (
     if (!control_rst_n) begin
       kept <= 1'b0;
     end else begin
-      kept <= head_valid | ~idle | lost;
+      kept <= head_valid | awake | lost;
     end
   end
 
@@ -324,8 +327,10 @@ module payload_buffer (
       symbol_open <= 1'b1;
       pay_tready <= 1'b0;
       stale_wait <= 1'b0;
+      awake <= 1'b0;
     end else begin
       stale_wait <= stale_head;
+      awake <= ~idle;
 
       fifo_count <= flush ? 2'd0 : fifo_count_next;
       word_count <= flush ? 2'd0 : word_count_next;
