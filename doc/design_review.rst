@@ -679,3 +679,43 @@ the surviving mutants found F5.
        the newer block until the older one completes would deadlock a
        framer that offers the lagging lane's block only later.
      - ``lag_latency`` (bench line of ``lag_off``)
+
+The repair of releases 1.5, 1.2 and 1.3
+---------------------------------------
+
+The second repair (payload realignment judged against the block before,
+the records of a compute reset, and the order in which two blocks close)
+was read against the interface by a reviewer who had no part in it, with
+concrete cases run in short simulations. Two faults were found in the
+first version and mended before the layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Lane 1 is off holding words of the symbol where it comes back, and
+       ``rst_n`` is pulsed twice, 30 cycles apart. The first reset records
+       the words as lost and clears them; the second finds the buffer
+       empty and records nothing, so the lane seeks and takes the rest of
+       the symbol as its first bits: wrong samples, no flag.
+     - high
+     - The record is kept through further resets until the lane finds a
+       symbol boundary.
+     - ``lost_twice`` (``lost_once`` beside it)
+   * - H2
+     - Lane 1 takes no bits in symbol 1 and numbers that symbol's block 0
+       as block 6. At block 0 of symbol 2 the tlast words of symbols 0 and
+       1 both wait; the first is skipped and the second is read as symbol
+       2's bits: wrong samples, no flag.
+     - high
+     - A word is stale at a block 0 when its symbol is 1 to 7 behind the
+       block's and no later than that of the block before, and a skip
+       waits for a high word that is not stale.
+     - ``zero_wrong_number``, ``zero_wrong_exact`` (``zero_symbol``
+       beside them)

@@ -102,10 +102,14 @@ the tracker decides again with every last descriptor taken meanwhile
 counted. In steady traffic the older block has closed long before any lane
 reaches the newer block's last descriptor, so the grant costs no throughput.
 
-A compute reset clears the payload words that each lane holds. A register
-outside that reset, cleared by the control reset, records which lanes were
-active or held words when it came, and such a lane, if it is off after the
-reset, resynchronizes alone when it comes back.
+A compute reset clears the payload words that each lane holds. Registers
+outside that reset, cleared by the control reset, record which lanes were
+active or held words when it came, and which were inside a block. A lane
+that is off after the reset and has the first record resynchronizes alone
+when it comes back, and one with the second takes what the framer still
+offers of the cut block as no block of its own, so that it opens no
+buffer. Both records last through further resets until the lane finds the
+boundary that it lacks.
 
 Bank reads
 ~~~~~~~~~~
