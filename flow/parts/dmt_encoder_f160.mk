@@ -35,3 +35,9 @@ export SPARE_REACH = 196
 
 # Release that this flow builds, whose GDS digest make check-release holds
 export PART_RELEASE = 1_3
+
+# Hold the macros' read data nets from the timing-driven placer's repair,
+# which buffered one of them in run 57. The 140 MHz parts keep about 0.9 ns
+# there, and their placers have not buffered these nets; capture_place.tcl
+# stops every part's flow if one does.
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/macro_outputs.tcl
