@@ -337,9 +337,11 @@ module encoder_lane #(
   // block T then, and starts that block without one so the tracker adopts.
   // A lane that only the pending configuration uses takes nothing but the
   // first descriptor of block T, and that take adopts the configuration.
+  // Before it, one that does not know its descriptor boundary after a reset
+  // discards what the framer still offers of the cut block.
   assign leaving = pending_valid & (pending_lines == 4'd0);
-  assign first_allowed = next_grant & (~leaving | (offer_seen & ~offer_target)) & (~lane_join | (offer_seen & offer_target))
-                       & restart_pass;
+  assign first_allowed = next_grant & (~leaving | (offer_seen & ~offer_target))
+                       & (~lane_join | ~(boundary_known | tlast_taken) | (offer_seen & offer_target)) & restart_pass;
   // A lane that waits for a common restart leaves only after restart_go,
   // because no block may open while the lanes resynchronize.
   assign leave_waiting = leaving & ~in_block & offer_seen & offer_target;
@@ -483,20 +485,17 @@ module encoder_lane #(
   // Record whether the lane was inside a block when a compute reset came, so
   // that a lane off after it treats what the framer still offers of that
   // block as no block of its own. The record holds through the reset, until
-  // the lane takes a descriptor with tlast. The control reset clears it.
+  // the lane takes a descriptor with tlast. It is cleared while both domains
+  // are in reset, and a control reset alone leaves it.
   clock_gate u_cut_gate (
     .clk       (clk),
-    .enable    (rst_n),
+    .enable    (rst_n | ~control_rst_n),
     .scan_en   (scan_en),
     .gated_clk (cut_clk)
   );
 
-  always_ff @(posedge cut_clk or negedge control_rst_n) begin
-    if (!control_rst_n) begin
-      block_kept <= 1'b0;
-    end else begin
-      block_kept <= in_block | block_lost;
-    end
+  always_ff @(posedge cut_clk) begin
+    block_kept <= rst_n & (in_block | block_lost);
   end
 
   clock_gate u_cut_lost_gate (
@@ -506,12 +505,8 @@ module encoder_lane #(
     .gated_clk (cut_lost_clk)
   );
 
-  always_ff @(posedge cut_lost_clk or negedge control_rst_n) begin
-    if (!control_rst_n) begin
-      block_lost <= 1'b0;
-    end else begin
-      block_lost <= ~rst_n & block_kept;
-    end
+  always_ff @(posedge cut_lost_clk) begin
+    block_lost <= ~rst_n & control_rst_n & block_kept;
   end
 
   // Count descriptors of the block as they are taken

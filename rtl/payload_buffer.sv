@@ -103,6 +103,10 @@ module payload_buffer (
   logic [3:0]  high_lead;
   logic [3:0]  high_distance;
   logic [3:0]  high_symbol;
+  logic [3:0]  open_symbol;
+  logic        low_open;
+  logic        head_open;
+  logic        high_open;
   logic        low_stale;
   logic        head_stale;
   logic        high_stale;
@@ -147,13 +151,15 @@ module payload_buffer (
   assign found_now = drop_done & restarting;
 
   // A symbol starts in the word after the previous symbol's tlast word. At a
-  // block 0, a word is stale when its symbol is 1 to 7 behind the block's and
-  // no later than that of the block before, whose descriptors have used the
+  // block 0, a word is stale when it belongs to the open symbol, the one
+  // that the lane last took bits from, unless the block carries that
+  // symbol's number, or when its symbol is 1 to 7 behind the block's and no
+  // later than that of the block before, whose descriptors have used the
   // symbol up. A stale tlast word in the low word is skipped at once, and
   // other stale words are discarded one a cycle. A wrong number on the block
-  // 0 thus leaves the payload alone, and a block with a wrong number that
-  // took bits across a symbol boundary, or none of a symbol, leaves it
-  // aligned at the next block 0.
+  // 0 or on the block before thus leaves the payload aligned, and so does a
+  // block with a wrong number that took bits across a symbol boundary, or
+  // none of a symbol.
   assign high_symbol = head ? word_symbol0 : word_symbol1;
   assign low_distance = start_symbol - low_symbol;
   assign head_distance = start_symbol - head_symbol;
@@ -163,9 +169,12 @@ module payload_buffer (
   assign high_lead = last_symbol - high_symbol;
   assign low_behind = (low_distance != 4'd0) & ~low_distance[3];
   assign head_behind = (head_distance != 4'd0) & ~head_distance[3];
-  assign low_stale = low_behind & ~low_lead[3];
-  assign head_stale = head_behind & ~head_lead[3];
-  assign high_stale = (high_distance != 4'd0) & ~high_distance[3] & ~high_lead[3];
+  assign low_open = symbol_open & (low_symbol == open_symbol) & (low_symbol != start_symbol);
+  assign head_open = symbol_open & (head_symbol == open_symbol) & (head_symbol != start_symbol);
+  assign high_open = symbol_open & (high_symbol == open_symbol) & (high_symbol != start_symbol);
+  assign low_stale = low_open | (low_behind & ~low_lead[3]);
+  assign head_stale = head_open | (head_behind & ~head_lead[3]);
+  assign high_stale = high_open | ((high_distance != 4'd0) & ~high_distance[3] & ~high_lead[3]);
   assign skip = symbol_start & ~dropping & (word_count != 2'd0) & low_last & low_stale
               & ~((word_count == 2'd2) & high_stale);
   assign stale_head = symbol_start & ~skip & ~dropping & ~restarting & head_valid & head_stale;
@@ -280,23 +289,19 @@ module payload_buffer (
   // Record whether the lane was active or held words when a compute reset
   // came, since the reset clears its words and the lane then cannot tell
   // where its stream stands. The record holds through the reset, and through
-  // further resets until the lane finds a symbol boundary. The control reset,
-  // which comes with the compute reset at power-up, clears it. Whether the
-  // lane was active is taken a cycle late, from a register, since a lane
-  // takes no word in its first active cycle.
+  // further resets until the lane finds a symbol boundary. It is cleared
+  // while both domains are in reset, as at power-up, and a control reset
+  // alone leaves it. Whether the lane was active is taken a cycle late, from
+  // a register, since a lane takes no word in its first active cycle.
   clock_gate u_kept_gate (
     .clk       (clk),
-    .enable    (rst_n),
+    .enable    (rst_n | ~control_rst_n),
     .scan_en   (scan_en),
     .gated_clk (kept_clk)
   );
 
-  always_ff @(posedge kept_clk or negedge control_rst_n) begin
-    if (!control_rst_n) begin
-      kept <= 1'b0;
-    end else begin
-      kept <= head_valid | awake | lost;
-    end
+  always_ff @(posedge kept_clk) begin
+    kept <= rst_n & (head_valid | awake | lost);
   end
 
   // Take the record while the compute domain is in reset, so that it is
@@ -309,12 +314,8 @@ module payload_buffer (
     .gated_clk (lost_clk)
   );
 
-  always_ff @(posedge lost_clk or negedge control_rst_n) begin
-    if (!control_rst_n) begin
-      lost <= 1'b0;
-    end else begin
-      lost <= ~rst_n & kept;
-    end
+  always_ff @(posedge lost_clk) begin
+    lost <= ~rst_n & control_rst_n & kept;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -328,9 +329,15 @@ module payload_buffer (
       pay_tready <= 1'b0;
       stale_wait <= 1'b0;
       awake <= 1'b0;
+      open_symbol <= 4'd0;
     end else begin
       stale_wait <= stale_head;
       awake <= ~idle;
+
+      // Symbol of the word that holds the last bit taken
+      if (advance & (take != 5'd0)) begin
+        open_symbol <= (offset_sum[5] & (offset_sum[4:0] != 5'd0)) ? high_symbol : low_symbol;
+      end
 
       fifo_count <= flush ? 2'd0 : fifo_count_next;
       word_count <= flush ? 2'd0 : word_count_next;
