@@ -686,8 +686,9 @@ The repair of releases 1.5, 1.2 and 1.3
 The second repair (payload realignment judged against the block before,
 the records of a compute reset, and the order in which two blocks close)
 was read against the interface by a reviewer who had no part in it, with
-concrete cases run in short simulations. Two faults were found in the
-first version and mended before the layout run.
+concrete cases run in short simulations, twice: the first reading found
+H1 and H2, and a second reading of the mended RTL found H3 to H5. All were
+mended before the layout run.
 
 .. list-table::
    :header-rows: 1
@@ -719,3 +720,30 @@ first version and mended before the layout run.
        waits for a high word that is not stale.
      - ``zero_wrong_number``, ``zero_wrong_exact`` (``zero_symbol``
        beside them)
+   * - H3
+     - Lane 1 numbers the last block of symbol 4 as symbol 2, or numbers
+       a one-block symbol 4 as symbol 2 or 12 after a symbol 3 whose
+       tlast word carries no bits. The stale tlast word was judged
+       against the wrong number, kept, and read as bits: symbol 5 wrong on
+       lines 4 to 7, no flag of its own.
+     - medium
+     - The words of the open symbol, the one that the lane last took bits
+       from, are stale at a block 0 unless the block carries its number.
+     - ``behind_last_block``, ``behind_number``, ``wrapped_number``
+   * - H4
+     - A control reset alone after a compute reset that cut lane 3 inside
+       a block cleared the records, so the lane took the cut rest as a
+       block and wrote each later symbol into the other lanes' next block:
+       ``MISMATCH`` for good, every block dropped.
+     - high
+     - The records have no asynchronous clear; they are cleared only while
+       both domains are in reset.
+     - ``off_reset_block_control``
+   * - H5
+     - After the same cut, lane 3 is switched on alone at ``T`` = 0 while
+       the others go off. It waited for block ``T`` at the cut rest, which
+       the framer offers first: deadlock.
+     - high
+     - A lane whose descriptor boundary is unknown takes the cut rest,
+       quietly, before it waits for block ``T``.
+     - ``off_reset_takeover`` (``lost_takeover`` beside it)

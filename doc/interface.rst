@@ -120,14 +120,18 @@ the first payload word after the word that carries ``fr_pay_tlast``, and the
 bits of the ``fr_pay_tlast`` word beyond those that the symbol's descriptors
 take are discarded. Every symbol of an active lane has at least one payload
 word, the last with ``fr_pay_tlast``, even when its descriptors take no bits.
-A symbol is open from its first block 0, or from bits taken past a
-``fr_pay_tlast`` word, until the lane has passed the symbol's
-``fr_pay_tlast`` word. When a block 0 starts while a symbol is open whose
-number is 1 to 7 behind the block's, the lane discards payload words through
-that symbol's ``fr_pay_tlast`` word and no further. This realigns the payload
-after a block 0 that came with a wrong block number and took bits across a
-symbol boundary. A wrong symbol number on a block 0 does not move the
-payload.
+At a block 0 the lane discards the payload words that are stale, one a
+cycle, or at once for a ``fr_pay_tlast`` word that it has partly used. A
+word is stale when it belongs to the open symbol, the one that the lane last
+took bits from and whose ``fr_pay_tlast`` word it has not passed, unless the
+block 0 carries that symbol's number. A word is stale too when its symbol
+number is 1 to 7 behind the block's and no later than that of the block
+before, whose descriptors have then used that symbol up. The payload thus
+stays aligned after a wrong symbol number on a block 0 or on the block
+before it, and realigns at the next block 0 after a wrong block number,
+whether that block took bits across a symbol boundary or took none of a
+symbol. A block 0 that carries the open symbol's number, as a wrong block
+number 0 in the middle of a symbol does, keeps the symbol's words.
 
 The number of bits that a descriptor takes depends on its place in its
 line's trellis pair:
@@ -198,8 +202,8 @@ When two blocks are being written at once, as when a lane switched off at a
 block 0 still finishes the block before, only one of them may close at a
 time. A block closes once every lane of it has taken its last descriptor.
 The older block goes first while each of its lanes has taken its last
-descriptor or is offered it next, and otherwise the newer block goes first
-once each of its lanes has. A lane of the other block then waits at its last
+descriptor or stands at it, the one before taken, and otherwise the newer
+block goes first once each of its lanes has. A lane of the other block then waits at its last
 descriptor, with ``fr_desc_tready`` low, until the read side is about to
 finish the block that closed. The framer must therefore not hold a lane's
 last descriptor of a block until other lanes have taken the last descriptor
@@ -224,10 +228,12 @@ Throughput              445.3  Million line-tones per second on the precoder
                                four cycles)
 ======================  =====  =================================================
 
-Both latencies apply to blocks without protocol errors. At the first block 0
-after one, a lane that discards stale payload words (see `Blocks and
-symbols`_) takes about a cycle for each word, and the lane latency does not
-hold for the descriptors that wait meanwhile.
+Both latencies apply to blocks without protocol errors. A wrong block or
+symbol number counts as one here. At the first block 0 after such an error,
+a lane that discards stale payload words other than the partly used
+``fr_pay_tlast`` word of the symbol before (see `Blocks and symbols`_) takes
+about a cycle for each word, and the lane latency does not hold for the
+descriptors that wait meanwhile.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~
@@ -272,19 +278,28 @@ A lane that is not active when ``rst_n`` ends does not take part. If it was
 active or held payload words when the reset came, the reset has cleared its
 words, and the lane cannot tell where its streams stand. When it becomes
 active again, at any block, it resynchronizes alone in the three steps above,
-and its lines are sent as zeros until it restarts. It thereby discards what
-the framer still offers of the block and the symbol that the reset cut, and
-the rest of a symbol whose first words the reset cleared. Otherwise the lane
-comes back as one that left in the middle of a resynchronization. At a
-block 0 it first discards the payload words that it is offered whose
-symbol number differs from that block's, such as the ``fr_pay_tlast`` word of
-a symbol whose bits it had all taken, so its bits start with the block's
-symbol. A word of a symbol 16 symbols earlier, or any multiple of 16,
-carries the block's number and is taken, as `Symbol numbers`_ says of held
-words. At another block it resynchronizes alone. The control reset, which
-comes with the compute reset at power-up, clears the record of which lanes
-were active or held words, so a lane that becomes active for the first time
-after power-up comes back as one that held none.
+and its lines are sent as zeros until it restarts. It thereby discards the
+rest of a symbol whose first words the reset cleared, and what the framer
+still offers of the symbol that the reset cut. If the reset came while the
+lane was inside a block, the descriptors that the framer still offers of
+that block, up to their ``fr_desc_tlast``, are discarded without passing
+through the buffers, so the lane's later blocks pair with the other lanes'.
+This holds too for a lane that takes over from lanes switched off (see
+`Configuration`_): it discards those descriptors before it waits for block
+``T``. Otherwise the lane comes back as one that left in the middle of a
+resynchronization. At a block 0 it first discards the payload words that it
+is offered whose symbol number differs from that block's, such as the
+``fr_pay_tlast`` word of a symbol whose bits it had all taken, so its bits
+start with the block's symbol. A word of a symbol 16 symbols earlier, or any
+multiple of 16, carries the block's number and is taken, as `Symbol
+numbers`_ says of held words. At another block it resynchronizes alone.
+
+The block keeps these records through further compute resets until the lane
+finds the boundary that it lacks, and a control reset alone leaves them. They
+are cleared while both domains are in reset, as at power-up, so a lane that
+becomes active for the first time after both resets comes back as one that
+held none. The framer must then start every lane's streams afresh, at a
+block's first descriptor and a symbol's first payload word.
 
 Symbol numbers
 ~~~~~~~~~~~~~~

@@ -103,8 +103,9 @@ counted. In steady traffic the older block has closed long before any lane
 reaches the newer block's last descriptor, so the grant costs no throughput.
 
 A compute reset clears the payload words that each lane holds. Registers
-outside that reset, cleared by the control reset, record which lanes were
-active or held words when it came, and which were inside a block. A lane
+that no compute reset clears, and that are cleared only while both domains
+are in reset, record which lanes were active or held words when it came, and
+which were inside a block. A lane
 that is off after the reset and has the first record resynchronizes alone
 when it comes back, and one with the second takes what the framer still
 offers of the cut block as no block of its own, so that it opens no
