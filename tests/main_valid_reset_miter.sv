@@ -3,6 +3,7 @@
 module main_valid_reset_miter (
   input  logic        clk,
   input  logic        reset_request_n,
+  input  logic        control_rst_n,
   input  logic        scan_en,
   input  logic [31:0] pay_tdata,
   input  logic        pay_tvalid,
@@ -23,7 +24,7 @@ module main_valid_reset_miter (
   input  logic [3:0]  pending_lines,
   input  logic        pending_valid,
   input  logic [6:0]  pending_target,
-  input  logic        tlast_allow,
+  input  logic [1:0]  tlast_allow,
   input  logic        restart_common,
   input  logic        restart_go,
   input  logic [3:0]  restart_target
@@ -58,6 +59,10 @@ module main_valid_reset_miter (
     .take_buffer        (),
     .take_adopt         (),
     .take_lines         (),
+    .last_take          (),
+    .last_take_buffer   (),
+    .at_last            (),
+    .at_last_buffer     (),
     .block_start        (),
     .block_start_number (),
     .block_start_symbol (),
@@ -84,6 +89,10 @@ module main_valid_reset_miter (
     .take_buffer        (),
     .take_adopt         (),
     .take_lines         (),
+    .last_take          (),
+    .last_take_buffer   (),
+    .at_last            (),
+    .at_last_buffer     (),
     .block_start        (),
     .block_start_number (),
     .block_start_symbol (),
@@ -110,6 +119,10 @@ module main_valid_reset_miter (
                        & (~original.take_start
                           | ({original.take_buffer, original.take_adopt, original.take_lines}
                              == {mutant.take_buffer, mutant.take_adopt, mutant.take_lines}))
+                       & (original.last_take == mutant.last_take)
+                       & (~original.last_take | (original.last_take_buffer == mutant.last_take_buffer))
+                       & (original.at_last == mutant.at_last)
+                       & (~original.at_last | (original.at_last_buffer == mutant.at_last_buffer))
                        & (original.block_start == mutant.block_start)
                        & (~original.block_start
                           | ({original.block_start_number, original.block_start_symbol,
