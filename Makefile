@@ -95,13 +95,13 @@ clock-report:
 path-classes:
 	mkdir -p $(REPORTS)
 	cd $(CURDIR) && STAGE=place DATABASE=$(BASE_RESULTS)/3_place.odb OUT=$(REPORTS)/path_classes_place.txt FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(LOGS)/path_classes_place.log 2>&1 \
+	  MACROS=$(if $(filter dmt_encoder_l12,$(PART)),4,5) openroad -no_init -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(LOGS)/path_classes_place.log 2>&1 \
 	  || { tail -5 $(LOGS)/path_classes_place.log; exit 1; }
 	cd $(CURDIR) && STAGE=cts DATABASE=$(BASE_RESULTS)/4_cts.odb OUT=$(REPORTS)/path_classes_cts.txt FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(LOGS)/path_classes_cts.log 2>&1 \
+	  MACROS=$(if $(filter dmt_encoder_l12,$(PART)),4,5) openroad -no_init -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(LOGS)/path_classes_cts.log 2>&1 \
 	  || { tail -5 $(LOGS)/path_classes_cts.log; exit 1; }
 	cd $(CURDIR) && STAGE=routed DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final_slow.spef OUT=$(REPORTS)/path_classes_routed.txt FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(LOGS)/path_classes_routed.log 2>&1 \
+	  MACROS=$(if $(filter dmt_encoder_l12,$(PART)),4,5) openroad -no_init -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(LOGS)/path_classes_routed.log 2>&1 \
 	  || { tail -5 $(LOGS)/path_classes_routed.log; exit 1; }
 	@for stage in place cts routed; do sed -n '/^Class/,/^Other/p' $(REPORTS)/path_classes_$$stage.txt | sed "s/^/$$stage: /"; done
 

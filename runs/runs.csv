@@ -51,3 +51,6 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 52-function-checks,2026-12-22,5f6b523,signoff --only lock design bench coverage mutants (all three parts; PASS; coverage 100%),,,,,,,
 53-releases-rebuilt,2026-12-22,4ed5246,make place final eco and check-release (all three parts; GDS digests equal run 51's),0.098,0.000,0.028,0,,,
 55-releases-judged,2026-12-22,e363fe0 (run 51's layouts),signoff --release on each part (SIGNOFF PASS; record 20 of 20),0.098,0.000,0.028,0,0,,
+58-release-1-5,2026-12-22,797059f,make signoff (16-line part; eco variant; 28 passed; failed design on 13 bench runs; project checks not run),0.310,0.000,0.040,0,,,
+58-l12-release-1-2,2026-12-22,797059f,make signoff (12-line part; 28 passed; failed design on 13 bench runs; path-classes script stopped on the macro count),0.301,0.000,0.115,0,,,
+58-f160-release-1-3,2026-12-22,797059f,make signoff (160 MHz grade; eco round 1 met setup +0.066; sign-off stopped unfinished),0.066,0.000,0.053,,,,

@@ -117,8 +117,14 @@ foreach inst [$block getInsts] {
   }
   dict lappend ends $key $name
 }
-if {[llength $macros] != 5} {
-  error "path_classes: [llength $macros] macros found, not 5"
+# The banks and the order table: five on the 16-line parts, four on the
+# 12-line part
+set expected_macros 5
+if {[info exists ::env(MACROS)]} {
+  set expected_macros $::env(MACROS)
+}
+if {[llength $macros] != $expected_macros} {
+  error "path_classes: [llength $macros] macros found, not $expected_macros"
 }
 
 proc cells {names} {

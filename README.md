@@ -65,33 +65,39 @@ open (below).
 
 ## Status
 
-All three parts are **signed off** by run 51, one `make signoff` from a
-clean checkout and an empty build folder, the three parts side by side at
-4 threads each. Each part's `signoff run ... -D variant=eco --record` gave
-SIGNOFF PASS (29 checks passed; `frozen`, `rebuilt`, `levels`, `faults` and
-`record` not applicable), and every project check passed, among them the
-pin comparison of the two 16-line parts with release 1.3 (all 672 pin
-shapes and the outline equal) and the timing of the reset clears. Two
-steps of that run need saying plainly. The grade's first build stopped at
-global placement on a register beyond the spare reach; the spare step was
-mended (92e5207) and the grade built again in the same tree, while the
-other two parts' flows, started from 670241c, were already past that step.
-The 12-line part's `make reset-clear-timing` stopped on a fault of its own
-script, which took a tie cell named after the synchronizer's flop for a
-second synchronizer; the script was mended (e2c74d7) and passed on the
-same layout. Run 53 then built all three parts again from one commit
-(4ed5246) in a clean clone, and every GDS equals run 51's digest, so the
-three releases are that commit's build. The records are
-`runs/51-releases-1-4-1-1-1-2.rst` and `runs/52-53-tests-and-rebuild.rst` (runs 52, 53 and 55).
-The tests added after run 51's sign-off (`wrong_target_number`,
-`symbol_start_flag`, `held_start_flag` and the wider `early_apply`) change
-only the bench; they ran in sign-off's bench, coverage and mutant checks of
-run 52 and of CI on 0581bbd, and in run 55, `signoff run ... -D
-variant=eco --release` on run 51's layouts with the sources of e363fe0:
-SIGNOFF PASS with 30 checks passed on each part, `record` among them.
+The sources on main (`REVISION` 0x0105, 0x0102 and 0x0183) carry a second
+repair of the lanes and the block tracker, and **no layout of them is
+signed off yet**. The signed-off layouts are still releases 1.4, 1.1 and
+1.2 of run 51, described below, whose sources are commit e2c74d7.
 
-The older releases stay as they were signed off, each rebuilt from its own
-commit (below).
+The second repair mends three faults, each with bench tests that fail on
+release 1.4's RTL and pass now, on the bench lines that sign-off runs:
+a wrong symbol number on one lane's block 0 no longer throws away good
+payload (`ahead_number`, `far_ahead_number`, `ahead_number_spare`); a lane
+that is off across a compute reset never sends wrong samples when it comes
+back (`off_reset_words`, `off_reset_tlast`, `off_reset_block`); and the
+block latency holds with a lane switched off one block behind
+(`lag_latency`, `lag_lead_latency`). Two readings of the repair found five
+more faults (design review, H1 to H5), mended with their tests. The
+interface gives the rules that changed (Blocks and symbols, Acceptance and
+latency, Resynchronization, the `REVISION` table).
+
+Run 58 (`runs/58-releases-1-5-1-2-1-3.rst`), `make signoff` of 797059f,
+routed all three parts. On the 16-line and 12-line parts every sign-off
+check passed except `design`, which failed because the bench had 13 runs
+against sign-off's 12; the grade's sign-off did not end before the run
+was stopped, and the project checks after `make path-classes` did not run.
+Commit 9b50dd4 puts the bench back on 12 lines (16 of 16 bench items on
+each part) and mends the path-class script's macro count for the 12-line
+part. A new `make signoff` is the next work; until it passes, the figures
+below are run 51's, of the releases before.
+
+CI on 797059f (`.ci/run`, fresh clone, empty HOME, beside run 58): 12
+passed and 4 failed, in 26 minutes 15 seconds: the three parts' `design`
+checks on the 13 bench runs and the `main_valid` proof, whose harnesses
+lacked the lane's new ports. Both are mended in 9b50dd4 (`make
+prove-main-valid` passes and fails as it must on `main_valid` stuck at 1);
+CI was not run again.
 
 ### Targets and results, run 51
 
@@ -163,15 +169,16 @@ row with its cause; it is empty.
 
 ### Open
 
-- Block latency with a lane one block behind (design review F5): a lane
-  switched off at a block 0 that finishes the block before only after the
-  others have taken 8 descriptors of that block 0 lets the block 0
-  complete first, and the older block then waits for it to be read, 128
-  cycles against the limit of 9. The test `lag_latency` fails on every
-  part and is on no bench line, so sign-off's bench does not run it; run
-  it with `+test=lag_latency`. A rule that held the newer block's last
-  descriptors until the older block completed broke two bench lines and
-  was taken back.
+- Releases 1.5, 1.2 and 1.3 (the sources on main) are not signed off:
+  run 58 stopped unfinished (above). Releases 1.4, 1.1 and 1.2 of run 51
+  miss the three faults that the second repair mends, among them the block
+  latency with a lane one block behind (design review F5).
+- The lane latency does not hold at the first block 0 after a wrong block
+  or symbol number where a lane discards stale payload words one a cycle
+  (interface, Acceptance and latency); the bench leaves that block untimed.
+- A stale payload word of a symbol 16 symbols, or a multiple of 16, before
+  the one where a lane comes back carries the block's number and is taken
+  (interface, Resynchronization); the bench has no pass for it.
 - The compute reset's clears reach the order table's SRAM later than one
   period allows (-4.53 ns at slow on the 16-line part, through the stall
   flop and the read side's fetch), and the clears of the output port
