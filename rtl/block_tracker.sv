@@ -60,6 +60,7 @@ module block_tracker #(
   output logic                 pending_valid,
   output logic [6:0]           pending_target,
   output logic [1:0]           tlast_allow,
+  output logic [2*LANES-1:0]   block_owed,
 
   // completed blocks to the tone reader
   output logic                 ready_valid,
@@ -216,7 +217,8 @@ module block_tracker #(
     for (int lane = 0; lane < LANES; lane++) begin
       owed[lane] = 1'b0;
       for (int buffer = 0; buffer < 2; buffer++) begin
-        if (tag_valid[buffer] & tag_active[buffer][lane] & ~begun[buffer][lane]) begin
+        block_owed[2*lane + buffer] = tag_valid[buffer] & tag_active[buffer][lane] & ~begun[buffer][lane];
+        if (block_owed[2*lane + buffer]) begin
           owed[lane] = 1'b1;
         end
       end

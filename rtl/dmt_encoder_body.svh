@@ -44,6 +44,7 @@
   logic                 pending_valid;
   logic [6:0]           pending_target;
   logic [1:0]           tlast_allow;
+  logic [2*LANES-1:0]   block_owed;
   logic [LANES-1:0]     block_start;
   logic [7*LANES-1:0]   block_start_number;
   logic [4*LANES-1:0]   block_start_symbol;
@@ -167,6 +168,7 @@
       .pending_valid      (pending_valid),
       .pending_target     (pending_target),
       .tlast_allow        (tlast_allow),
+      .block_owed         (block_owed[2*k +: 2]),
       .restart_common     (restart_common[k]),
       .restart_go         (restart_go),
       .restart_target     (restart_target),
@@ -259,6 +261,7 @@
     .pending_valid      (pending_valid),
     .pending_target     (pending_target),
     .tlast_allow        (tlast_allow),
+    .block_owed         (block_owed),
     .ready_valid        (ready_valid),
     .ready_buffer       (ready_buffer),
     .ready_number       (ready_number),

@@ -35,6 +35,7 @@ module encoder_lane #(
   input  logic        pending_valid,
   input  logic [6:0]  pending_target,
   input  logic [1:0]  tlast_allow,
+  input  logic [1:0]  block_owed,
 
   // common resynchronization with the other lanes
   input  logic        restart_common,
@@ -71,7 +72,7 @@ module encoder_lane #(
   output logic [31:0] bank_write_data
 );
 
-  localparam int ENTRY = 47;
+  localparam int ENTRY = 48;
 
   // descriptor input buffer
   logic             desc_fire;
@@ -95,8 +96,12 @@ module encoder_lane #(
   logic             last_clk;
   logic             cut_clk;
   logic             cut_lost_clk;
-  logic             block_kept;
-  logic             block_lost;
+  logic [1:0]       block_kept;
+  logic [1:0]       block_lost;
+  logic [1:0]       owed_here;
+  logic [1:0]       blocks_cut;
+  logic             input_more_lost;
+  logic             main_more_lost;
   logic             start_wait;
   logic             first_left;
 
@@ -298,11 +303,12 @@ module encoder_lane #(
     end
   end
 
-  // Entry of a taken descriptor: {tdata, tuser, tlast, first, buffer, count ok,
-  // lines, restart symbol}
+  // Entry of a taken descriptor: {more cut blocks, tdata, tuser, tlast, first,
+  // buffer, count ok, lines, restart symbol}
   assign input_verdict = decided & offer_match;
-  assign input_entry = {desc_tdata, desc_tuser, desc_tlast, ~in_block, in_block ? block_buffer : next_buffer, count_ok,
-                        input_lines, input_verdict};
+  assign input_more_lost = block_lost[1];
+  assign input_entry = {input_more_lost, desc_tdata, desc_tuser, desc_tlast, ~in_block, in_block ? block_buffer : next_buffer,
+                        count_ok, input_lines, input_verdict};
 
   // Two-entry descriptor buffer, the second entry only catches a stall
   assign main_load = ~main_valid | advance;
@@ -482,11 +488,18 @@ module encoder_lane #(
     last_take_buffer <= in_block ? block_buffer : next_buffer;
   end
 
-  // Record whether the lane was inside a block when a compute reset came, so
-  // that a lane off after it treats what the framer still offers of that
-  // block as no block of its own. The record holds through the reset, until
-  // the lane takes a descriptor with tlast. It is cleared while both domains
-  // are in reset, and a control reset alone leaves it.
+  // Count the blocks that a compute reset cuts off from the lane: the one
+  // that it is inside, and each block in a buffer that other lanes have
+  // opened and that it has yet to begin. The framer still offers them after
+  // the reset, so a lane off then takes them as no blocks of its own. The
+  // count holds through the reset and counts down at each descriptor with
+  // tlast that the lane takes. It is cleared while both domains are in
+  // reset, and a control reset alone leaves it. A block that the lane has
+  // taken but the tracker has not yet recorded counts once.
+  assign owed_here[0] = block_owed[0] & ~(in_block & ~block_buffer) & ~(start_wait & ~take_buffer);
+  assign owed_here[1] = block_owed[1] & ~(in_block & block_buffer) & ~(start_wait & take_buffer);
+  assign blocks_cut = {1'b0, in_block} + {1'b0, owed_here[0]} + {1'b0, owed_here[1]};
+
   clock_gate u_cut_gate (
     .clk       (clk),
     .enable    (rst_n | ~control_rst_n),
@@ -495,7 +508,13 @@ module encoder_lane #(
   );
 
   always_ff @(posedge cut_clk) begin
-    block_kept <= rst_n & (in_block | block_lost);
+    if (!rst_n) begin
+      block_kept <= 2'd0;
+    end else if (block_lost != 2'd0) begin
+      block_kept <= block_lost;
+    end else begin
+      block_kept <= blocks_cut;
+    end
   end
 
   clock_gate u_cut_lost_gate (
@@ -506,7 +525,11 @@ module encoder_lane #(
   );
 
   always_ff @(posedge cut_lost_clk) begin
-    block_lost <= ~rst_n & control_rst_n & block_kept;
+    if (!rst_n) begin
+      block_lost <= control_rst_n ? block_kept : 2'd0;
+    end else if (block_lost != 2'd0) begin
+      block_lost <= block_lost - 2'd1;
+    end
   end
 
   // Count descriptors of the block as they are taken
@@ -525,7 +548,7 @@ module encoder_lane #(
       tlast_taken <= 1'b0;
     end else begin
       in_block <= ~desc_tlast;
-      tlast_taken <= tlast_taken | desc_tlast;
+      tlast_taken <= tlast_taken | (desc_tlast & ~block_lost[1]);
       block_count <= desc_tlast ? 7'd0 : count_after_fire;
       if (!in_block) begin
         block_buffer <= next_buffer;
@@ -534,7 +557,8 @@ module encoder_lane #(
   end
 
   // Fields of the descriptor under extraction
-  assign {main_desc, main_tuser, main_tlast, main_first, main_buffer, main_count_ok, main_lines, main_verdict} = main_entry;
+  assign {main_more_lost, main_desc, main_tuser, main_tlast, main_first, main_buffer, main_count_ok, main_lines,
+          main_verdict} = main_entry;
   assign main_line = main_desc[31:28];
   assign main_tone = main_desc[27:16];
   assign main_bits = main_desc[15:12];
@@ -626,7 +650,7 @@ module encoder_lane #(
   // descriptor, and once when the lane goes idle
   clock_gate u_sync_gate (
     .clk       (clk),
-    .enable    ((main_valid & (main_first | main_tlast)) | (idle & (synced | block_synced | (~boundary_known & ~block_lost)))),
+    .enable    ((main_valid & (main_first | main_tlast)) | (idle & (synced | block_synced | (~boundary_known & (block_lost == 2'd0))))),
     .scan_en   (scan_en),
     .gated_clk (sync_clk)
   );
@@ -641,7 +665,7 @@ module encoder_lane #(
     end else if (idle) begin
       synced <= 1'b0;
       block_synced <= 1'b0;
-      boundary_known <= ~block_lost;
+      boundary_known <= block_lost == 2'd0;
     end else if (advance) begin
       if (main_first) begin
         synced <= first_synced;
@@ -650,7 +674,7 @@ module encoder_lane #(
         last_symbol <= main_symbol;
       end
       if (main_tlast) begin
-        boundary_known <= 1'b1;
+        boundary_known <= ~main_more_lost;
       end
     end
   end

@@ -132,6 +132,8 @@ module payload_buffer (
   logic        kept_clk;
   logic        lost_clk;
   logic        awake;
+  logic        settled;
+  logic        restart;
 
   assign fire = pay_tvalid & pay_tready;
 
@@ -282,17 +284,21 @@ module payload_buffer (
   // know how many were taken. A lane that restarts together with the others
   // flushes them, so that it discards through the next tlast word it takes,
   // not through the previous symbol's last word. Reset starts in the dropping
-  // state, which lasts while the lane is off. A lane that comes back at a
-  // block 0 with words kept, in the middle of a drop or seek, or after a
-  // reset, seeks that block's symbol instead.
+  // state. A lane that is off in the first cycle after reset with no record
+  // of the reset leaves that state at once, so it starts in step. A lane
+  // that comes back at a block 0 with words kept, a symbol open, or in the
+  // middle of a drop or seek, seeks that block's symbol instead.
+  assign restart = ~settled & idle & ~lost;
 
-  // Record whether the lane was active or held words when a compute reset
-  // came, since the reset clears its words and the lane then cannot tell
-  // where its stream stands. The record holds through the reset, and through
-  // further resets until the lane finds a symbol boundary. It is cleared
-  // while both domains are in reset, as at power-up, and a control reset
-  // alone leaves it. Whether the lane was active is taken a cycle late, from
-  // a register, since a lane takes no word in its first active cycle.
+  // Record whether the lane was active, held words, had a symbol open or was
+  // resynchronizing when a compute reset came, since the reset clears that
+  // state and the lane then cannot tell where its stream stands. The record
+  // holds through the reset, and through further resets until the lane
+  // finds a symbol boundary. It is cleared while both domains are in reset,
+  // as at power-up, and a control reset alone leaves it. Whether the lane
+  // was active is taken a cycle late, from a register, since a lane takes no
+  // word in its first active cycle. The state that reset itself sets counts
+  // only from the second cycle after reset.
   clock_gate u_kept_gate (
     .clk       (clk),
     .enable    (rst_n | ~control_rst_n),
@@ -301,7 +307,7 @@ module payload_buffer (
   );
 
   always_ff @(posedge kept_clk) begin
-    kept <= rst_n & (head_valid | awake | lost);
+    kept <= rst_n & (head_valid | awake | lost | (settled & (symbol_open | dropping | restarting)));
   end
 
   // Take the record while the compute domain is in reset, so that it is
@@ -329,10 +335,12 @@ module payload_buffer (
       pay_tready <= 1'b0;
       stale_wait <= 1'b0;
       awake <= 1'b0;
+      settled <= 1'b0;
       open_symbol <= 4'd0;
     end else begin
       stale_wait <= stale_head;
       awake <= ~idle;
+      settled <= 1'b1;
 
       // Symbol of the word that holds the last bit taken
       if (advance & (take != 5'd0)) begin
@@ -350,7 +358,7 @@ module payload_buffer (
         offset <= offset_sum[4:0];
       end
 
-      if (drop_done | seek) begin
+      if (restart | drop_done | seek) begin
         dropping <= 1'b0;
       end else if (drop_start | flush) begin
         dropping <= 1'b1;
@@ -358,7 +366,7 @@ module payload_buffer (
 
       // A symbol is open from its start, or from bits taken past a tlast
       // word, until the lane passes its tlast word
-      if (drop_done | flush | seek) begin
+      if (restart | drop_done | flush | seek) begin
         symbol_open <= 1'b0;
       end else if (last_consumed) begin
         symbol_open <= offset_sum[4:0] != 5'd0;
@@ -382,7 +390,7 @@ module payload_buffer (
       restarting <= 1'b1;
       found_symbol <= 4'd0;
     end else begin
-      if (symbol_match) begin
+      if (restart | symbol_match) begin
         restarting <= 1'b0;
       end else if (drop_start | seek) begin
         restarting <= 1'b1;

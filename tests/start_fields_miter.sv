@@ -87,6 +87,7 @@ module start_fields_miter (
     .pending_valid    (),
     .pending_target   (),
     .tlast_allow      (),
+    .block_owed       (),
     .ready_valid      (),
     .ready_buffer     (),
     .ready_number     (),
@@ -123,6 +124,7 @@ module start_fields_miter (
     .pending_valid      (),
     .pending_target     (),
     .tlast_allow        (),
+    .block_owed         (),
     .ready_valid        (),
     .ready_buffer       (),
     .ready_number       (),
@@ -135,7 +137,7 @@ module start_fields_miter (
                            original.lane_live, original.lane_join, original.next_buffer, original.next_grant,
                            original.buffer_open, original.buffer_lines, original.current_lines,
                            original.pending_lines, original.pending_valid, original.pending_target,
-                           original.tlast_allow, original.ready_valid, original.ready_buffer,
+                           original.tlast_allow, original.block_owed, original.ready_valid, original.ready_buffer,
                            original.ready_number, original.ready_lines}
                           == {masked.cfg_pending, masked.active_enable, masked.active_lane_mode,
                               masked.active_showtime, masked.error_mismatch, masked.error_late, masked.blocks_dropped,
@@ -143,7 +145,7 @@ module start_fields_miter (
                               masked.lane_live, masked.lane_join, masked.next_buffer, masked.next_grant,
                               masked.buffer_open, masked.buffer_lines, masked.current_lines,
                               masked.pending_lines, masked.pending_valid, masked.pending_target,
-                              masked.tlast_allow, masked.ready_valid, masked.ready_buffer,
+                              masked.tlast_allow, masked.block_owed, masked.ready_valid, masked.ready_buffer,
                               masked.ready_number, masked.ready_lines});
 
 endmodule
