@@ -96,10 +96,13 @@ module encoder_lane #(
   logic             last_clk;
   logic             cut_clk;
   logic             cut_lost_clk;
-  logic [1:0]       block_kept;
-  logic [1:0]       block_lost;
+  logic [2:0]       block_kept;
+  logic [2:0]       block_lost;
+  logic [2:0]       lost_after;
+  logic             in_block_after;
   logic [1:0]       owed_here;
-  logic [1:0]       blocks_cut;
+  logic [3:0]       blocks_cut;
+  logic             take_report;
   logic             input_more_lost;
   logic             main_more_lost;
   logic             start_wait;
@@ -306,7 +309,7 @@ module encoder_lane #(
   // Entry of a taken descriptor: {more cut blocks, tdata, tuser, tlast, first,
   // buffer, count ok, lines, restart symbol}
   assign input_verdict = decided & offer_match;
-  assign input_more_lost = block_lost[1];
+  assign input_more_lost = block_lost[2:1] != 2'd0;
   assign input_entry = {input_more_lost, desc_tdata, desc_tuser, desc_tlast, ~in_block, in_block ? block_buffer : next_buffer,
                         count_ok, input_lines, input_verdict};
 
@@ -425,6 +428,7 @@ module encoder_lane #(
   // take reported at once, else until the first descriptor leaves the main
   // stage
   assign take_now = (desc_fire & ~in_block) | leave_start;
+  assign take_report = (desc_fire & ~in_block & (~common_now | restart_take) & (boundary_known | tlast_taken)) | leave_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -442,7 +446,7 @@ module encoder_lane #(
       block_start <= (advance & main_first & ~quiet_first) | leave_start;
       first_left <= (advance & main_first) | leave_start;
       start_wait <= take_now | (start_wait & ~take_start & ~first_left);
-      take_start <= (desc_fire & ~in_block & (~common_now | restart_take) & (boundary_known | tlast_taken)) | leave_start;
+      take_start <= take_report;
     end
   end
 
@@ -489,16 +493,22 @@ module encoder_lane #(
   end
 
   // Count the blocks that a compute reset cuts off from the lane: the one
-  // that it is inside, and each block in a buffer that other lanes have
-  // opened and that it has yet to begin. The framer still offers them after
-  // the reset, so a lane off then takes them as no blocks of its own. The
-  // count holds through the reset and counts down at each descriptor with
-  // tlast that the lane takes. It is cleared while both domains are in
-  // reset, and a control reset alone leaves it. A block that the lane has
-  // taken but the tracker has not yet recorded counts once.
-  assign owed_here[0] = block_owed[0] & ~(in_block & ~block_buffer) & ~(start_wait & ~take_buffer);
-  assign owed_here[1] = block_owed[1] & ~(in_block & block_buffer) & ~(start_wait & take_buffer);
-  assign blocks_cut = {1'b0, in_block} + {1'b0, owed_here[0]} + {1'b0, owed_here[1]};
+  // that it is inside, each block in a buffer that the tracker has tagged
+  // with the lane and that the lane has yet to begin, and those left of an
+  // earlier count. The framer still offers them after the reset, so a lane
+  // off then takes them as no blocks of its own. The count holds through the
+  // reset and counts down at each descriptor with tlast that the lane takes.
+  // It is cleared while both domains are in reset, and a control reset alone
+  // leaves it. The count is taken as it stands after the edge, since the
+  // domain enters reset just after an edge that may take a descriptor, and
+  // a take that the tracker has yet to record counts once. It saturates at
+  // seven.
+  assign in_block_after = desc_fire ? ~desc_tlast : in_block;
+  assign lost_after = block_lost - {2'd0, desc_fire & desc_tlast & (block_lost != 3'd0)};
+  assign owed_here[0] = block_owed[0] & ~(take_start & ~take_buffer) & ~(take_report & ~next_buffer);
+  assign owed_here[1] = block_owed[1] & ~(take_start & take_buffer) & ~(take_report & next_buffer);
+  assign blocks_cut = {1'b0, lost_after} + {3'd0, owed_here[0]} + {3'd0, owed_here[1]}
+                    + {3'd0, in_block_after & (block_lost == 3'd0)};
 
   clock_gate u_cut_gate (
     .clk       (clk),
@@ -509,11 +519,11 @@ module encoder_lane #(
 
   always_ff @(posedge cut_clk) begin
     if (!rst_n) begin
-      block_kept <= 2'd0;
-    end else if (block_lost != 2'd0) begin
-      block_kept <= block_lost;
+      block_kept <= 3'd0;
+    end else if (blocks_cut[3]) begin
+      block_kept <= 3'd7;
     end else begin
-      block_kept <= blocks_cut;
+      block_kept <= blocks_cut[2:0];
     end
   end
 
@@ -526,9 +536,9 @@ module encoder_lane #(
 
   always_ff @(posedge cut_lost_clk) begin
     if (!rst_n) begin
-      block_lost <= control_rst_n ? block_kept : 2'd0;
-    end else if (block_lost != 2'd0) begin
-      block_lost <= block_lost - 2'd1;
+      block_lost <= control_rst_n ? block_kept : 3'd0;
+    end else begin
+      block_lost <= lost_after;
     end
   end
 
@@ -548,7 +558,7 @@ module encoder_lane #(
       tlast_taken <= 1'b0;
     end else begin
       in_block <= ~desc_tlast;
-      tlast_taken <= tlast_taken | (desc_tlast & ~block_lost[1]);
+      tlast_taken <= tlast_taken | (desc_tlast & (block_lost[2:1] == 2'd0));
       block_count <= desc_tlast ? 7'd0 : count_after_fire;
       if (!in_block) begin
         block_buffer <= next_buffer;
@@ -650,7 +660,7 @@ module encoder_lane #(
   // descriptor, and once when the lane goes idle
   clock_gate u_sync_gate (
     .clk       (clk),
-    .enable    ((main_valid & (main_first | main_tlast)) | (idle & (synced | block_synced | (~boundary_known & (block_lost == 2'd0))))),
+    .enable    ((main_valid & (main_first | main_tlast)) | (idle & (synced | block_synced | (~boundary_known & (block_lost == 3'd0))))),
     .scan_en   (scan_en),
     .gated_clk (sync_clk)
   );
@@ -665,7 +675,7 @@ module encoder_lane #(
     end else if (idle) begin
       synced <= 1'b0;
       block_synced <= 1'b0;
-      boundary_known <= block_lost == 2'd0;
+      boundary_known <= block_lost == 3'd0;
     end else if (advance) begin
       if (main_first) begin
         synced <= first_synced;

@@ -129,6 +129,8 @@ module payload_buffer (
 
   // words lost to a compute reset
   logic        kept;
+  logic        open_kept;
+  logic        open_lost;
   logic        kept_clk;
   logic        lost_clk;
   logic        awake;
@@ -288,17 +290,21 @@ module payload_buffer (
   // of the reset leaves that state at once, so it starts in step. A lane
   // that comes back at a block 0 with words kept, a symbol open, or in the
   // middle of a drop or seek, seeks that block's symbol instead.
-  assign restart = ~settled & idle & ~lost;
+  assign restart = ~settled & idle & ~lost & ~open_lost;
 
-  // Record whether the lane was active, held words, had a symbol open or was
-  // resynchronizing when a compute reset came, since the reset clears that
-  // state and the lane then cannot tell where its stream stands. The record
-  // holds through the reset, and through further resets until the lane
-  // finds a symbol boundary. It is cleared while both domains are in reset,
-  // as at power-up, and a control reset alone leaves it. Whether the lane
-  // was active is taken a cycle late, from a register, since a lane takes no
-  // word in its first active cycle. The state that reset itself sets counts
-  // only from the second cycle after reset.
+  // Record whether the lane was active, held words or was resynchronizing
+  // when a compute reset came, since the reset clears that state and the
+  // lane then cannot tell where its stream stands. A lane that was off with
+  // only a symbol open gets a record of its own. Its stream stands in that
+  // symbol, so it discards through the next tlast word before it seeks,
+  // rather than judge the offered words by a symbol number that repeats
+  // every 16 symbols. The records hold through the reset, and through
+  // further resets until the lane finds a symbol boundary. They are cleared
+  // while both domains are in reset, as at power-up, and a control reset
+  // alone leaves them. Whether the lane was active is taken a cycle late,
+  // from a register, since a lane takes no word in its first active cycle.
+  // The state that reset itself sets counts only from the second cycle
+  // after reset.
   clock_gate u_kept_gate (
     .clk       (clk),
     .enable    (rst_n | ~control_rst_n),
@@ -307,7 +313,8 @@ module payload_buffer (
   );
 
   always_ff @(posedge kept_clk) begin
-    kept <= rst_n & (head_valid | awake | lost | (settled & (symbol_open | dropping | restarting)));
+    kept <= rst_n & (head_valid | awake | lost | (settled & ~open_lost & (dropping | restarting)));
+    open_kept <= rst_n & ((settled & symbol_open) | open_lost);
   end
 
   // Take the record while the compute domain is in reset, so that it is
@@ -322,6 +329,7 @@ module payload_buffer (
 
   always_ff @(posedge lost_clk) begin
     lost <= ~rst_n & control_rst_n & kept;
+    open_lost <= ~rst_n & control_rst_n & open_kept;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -358,7 +366,7 @@ module payload_buffer (
         offset <= offset_sum[4:0];
       end
 
-      if (restart | drop_done | seek) begin
+      if (restart | drop_done | (seek & ~open_lost)) begin
         dropping <= 1'b0;
       end else if (drop_start | flush) begin
         dropping <= 1'b1;
