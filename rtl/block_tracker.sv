@@ -119,6 +119,9 @@ module block_tracker #(
   logic             adopt_any;
   logic [LANES-1:0] lane_join_next;
   logic [LANES-1:0] owed;
+  logic [1:0]       tag_valid_after;
+  logic [LANES-1:0] tag_active_after [2];
+  logic [LANES-1:0] begun_after [2];
   logic [1:0]       completing;
   logic [1:0]       dropping_block;
   logic [1:0]       counting_drop;
@@ -217,10 +220,22 @@ module block_tracker #(
     for (int lane = 0; lane < LANES; lane++) begin
       owed[lane] = 1'b0;
       for (int buffer = 0; buffer < 2; buffer++) begin
-        block_owed[2*lane + buffer] = tag_valid[buffer] & tag_active[buffer][lane] & ~begun[buffer][lane];
-        if (block_owed[2*lane + buffer]) begin
+        if (tag_valid[buffer] & tag_active[buffer][lane] & ~begun[buffer][lane]) begin
           owed[lane] = 1'b1;
         end
+      end
+    end
+  end
+
+  // The blocks that each lane owes as they stand after this edge, for the
+  // lanes' record of a compute reset, which enters just after an edge
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      tag_valid_after[buffer] = (state_next[buffer] == WRITE) | ((state_next[buffer] == FREE) & (taken_next[buffer] != '0));
+      tag_active_after[buffer] = lanes_of(tag_load[buffer] ? tag_lines_next[buffer] : tag_lines[buffer]);
+      begun_after[buffer] = taken_next[buffer] | started_next[buffer];
+      for (int lane = 0; lane < LANES; lane++) begin
+        block_owed[2*lane + buffer] = tag_valid_after[buffer] & tag_active_after[buffer][lane] & ~begun_after[buffer][lane];
       end
     end
   end

@@ -101,6 +101,7 @@ module encoder_lane #(
   logic [2:0]       lost_after;
   logic             in_block_after;
   logic [1:0]       owed_here;
+  logic             offer_cut;
   logic [3:0]       blocks_cut;
   logic             take_report;
   logic             input_more_lost;
@@ -492,23 +493,27 @@ module encoder_lane #(
     last_take_buffer <= in_block ? block_buffer : next_buffer;
   end
 
-  // Count the blocks that a compute reset cuts off from the lane: the one
-  // that it is inside, each block in a buffer that the tracker has tagged
-  // with the lane and that the lane has yet to begin, and those left of an
-  // earlier count. The framer still offers them after the reset, so a lane
-  // off then takes them as no blocks of its own. The count holds through the
-  // reset and counts down at each descriptor with tlast that the lane takes.
-  // It is cleared while both domains are in reset, and a control reset alone
-  // leaves it. The count is taken as it stands after the edge, since the
-  // domain enters reset just after an edge that may take a descriptor, and
-  // a take that the tracker has yet to record counts once. It saturates at
-  // seven.
+  // Count the blocks that a compute reset cuts off from the lane, which the
+  // framer still offers after the reset: the one that the lane is inside,
+  // each block in a buffer that the tracker has tagged with the lane and
+  // that the lane has yet to begin, those left of an earlier count, and
+  // otherwise a block whose first descriptor the lane is offered and does
+  // not take, unless it is the block at which the lane leaves. A lane off
+  // after the reset takes them as no blocks of its own. The count holds
+  // through the reset and counts down at each descriptor with tlast that the
+  // lane takes. It is cleared while both domains are in reset, and a control
+  // reset alone leaves it. The count is taken as it stands after the edge,
+  // since the domain enters reset just after an edge that may take a
+  // descriptor, and a take that the tracker has yet to record counts once.
+  // It saturates at seven.
   assign in_block_after = desc_fire ? ~desc_tlast : in_block;
   assign lost_after = block_lost - {2'd0, desc_fire & desc_tlast & (block_lost != 3'd0)};
   assign owed_here[0] = block_owed[0] & ~(take_start & ~take_buffer) & ~(take_report & ~next_buffer);
   assign owed_here[1] = block_owed[1] & ~(take_start & take_buffer) & ~(take_report & next_buffer);
+  assign offer_cut = ~idle & desc_tvalid & ~desc_tready & ~in_block & ~(leaving & input_target)
+                   & (owed_here == 2'd0) & (lost_after == 3'd0);
   assign blocks_cut = {1'b0, lost_after} + {3'd0, owed_here[0]} + {3'd0, owed_here[1]}
-                    + {3'd0, in_block_after & (block_lost == 3'd0)};
+                    + {3'd0, in_block_after & (block_lost == 3'd0)} + {3'd0, offer_cut};
 
   clock_gate u_cut_gate (
     .clk       (clk),
