@@ -274,25 +274,45 @@ resynchronization, or still holds payload words from before it left, it first
 discards the payload words that it holds or is offered whose symbol number
 differs from that block's, so its bits start with the block's symbol.
 
-A lane that is not active when ``rst_n`` ends does not take part. If it was
-active or held payload words when the reset came, the reset has cleared its
-words, and the lane cannot tell where its streams stand. When it becomes
-active again, at any block, it resynchronizes alone in the three steps above,
-and its lines are sent as zeros until it restarts. It thereby discards the
-rest of a symbol whose first words the reset cleared, and what the framer
-still offers of the symbol that the reset cut. If the reset came while the
-lane was inside a block, the descriptors that the framer still offers of
-that block, up to their ``fr_desc_tlast``, are discarded without passing
-through the buffers, so the lane's later blocks pair with the other lanes'.
-This holds too for a lane that takes over from lanes switched off (see
-`Configuration`_): it discards those descriptors before it waits for block
-``T``. Otherwise the lane comes back as one that left in the middle of a
-resynchronization. At a block 0 it first discards the payload words that it
-is offered whose symbol number differs from that block's, such as the
-``fr_pay_tlast`` word of a symbol whose bits it had all taken, so its bits
-start with the block's symbol. A word of a symbol 16 symbols earlier, or any
-multiple of 16, carries the block's number and is taken, as `Symbol
-numbers`_ says of held words. At another block it resynchronizes alone.
+A lane that is not active when ``rst_n`` ends does not take part. The framer
+must go on offering its streams where they stand, since it cannot withdraw a
+descriptor or a payload word that it offers. If the lane was active, held
+payload words or was in the middle of a resynchronization when the reset
+came, the reset has cleared that state, and the lane cannot tell where its
+payload stream stands. When it becomes active again, at any block, it
+resynchronizes alone in the three steps above, and its lines are sent as
+zeros until it restarts. It thereby discards the rest of a symbol whose
+first words the reset cleared, and what the framer still offers of the
+symbol that the reset cut.
+
+If the lane was off and held no payload word but had a symbol open (it had
+taken the bits of a symbol, or started a symbol that takes none, and not
+yet taken that symbol's word with ``fr_pay_tlast``), its payload stream
+stands inside that symbol. When it becomes active again at a block 0, it
+discards the payload words that it is offered up to and including the next
+word with ``fr_pay_tlast``, then those whose symbol number differs from the
+block's, and its bits start with the block's symbol. Its samples are exact
+from that block, whatever the number of symbols that it was off. At another
+block it resynchronizes alone.
+
+The framer must also go on offering the lane the blocks from before the
+reset that the block counts as cut off from it, and no other block from
+before the reset. These are the rest of the block that the lane was inside,
+every block with the lane's lines in it that another lane had started before
+the edge at which the compute domain entered reset, and, when there is
+neither, a block whose first descriptor the framer was offering the lane at
+that edge, unless it is the block ``T`` at which the lane leaves. An
+``APPLY`` that reaches the compute side after that edge changes none of
+these blocks. The lane discards their descriptors, up to their
+``fr_desc_tlast``, without passing them through the buffers, so its later
+blocks pair with the other lanes'. Its next block is the one at which it
+becomes active again. This holds too for a lane that takes over from lanes
+switched off (see `Configuration`_): it discards those descriptors before it
+waits for block ``T``.
+
+A lane that held none of that state when the reset came stands at a symbol
+boundary in its payload stream and at a block boundary in its descriptor
+stream, and comes back as one that held none.
 
 The block keeps these records through further compute resets until the lane
 finds the boundary that it lacks, and a control reset alone leaves them. They

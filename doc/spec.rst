@@ -104,13 +104,24 @@ reaches the newer block's last descriptor, so the grant costs no throughput.
 
 A compute reset clears the payload words that each lane holds. Registers
 that no compute reset clears, and that are cleared only while both domains
-are in reset, record which lanes were active or held words when it came, and
-which were inside a block. A lane
-that is off after the reset and has the first record resynchronizes alone
-when it comes back, and one with the second takes what the framer still
-offers of the cut block as no block of its own, so that it opens no
-buffer. Both records last through further resets until the lane finds the
-boundary that it lacks.
+are in reset, record three things for each lane when it came. The payload
+record is set when the lane was active, held words or was resynchronizing.
+The open-symbol record is set when the lane was off with a symbol open and
+held no word. The block record counts the blocks cut off from the lane:
+the one that it was inside, each block in a buffer that the tracker had
+tagged with the lane and that the lane had not begun (``block_owed``, the
+tags as they stand after the edge), and, when there is neither, a block whose
+first descriptor the lane was offered and did not take, unless it leaves at
+that block. It saturates at seven. A lane that is off after the reset and has the payload record
+resynchronizes alone when it comes back. One with only the open-symbol
+record discards through the next tlast word before it seeks its block 0's
+symbol. It takes as many blocks as the
+block record counts, up to their last descriptors, as no blocks of its own,
+so that it opens no buffer for them. The records last through further
+resets until the lane finds the boundary that it lacks. A lane that is off
+in the first cycle after a reset with neither payload record leaves the reset's
+resynchronization state at once, so that it starts in step when it comes
+back.
 
 Bank reads
 ~~~~~~~~~~
