@@ -98,11 +98,16 @@ module encoder_lane #(
   logic             cut_lost_clk;
   logic [2:0]       block_kept;
   logic [2:0]       block_lost;
-  logic [2:0]       lost_after;
-  logic             in_block_after;
-  logic [1:0]       owed_here;
+  logic [2:0]       lost_last;
+  logic [1:0]       owed_held;
+  logic [1:0]       owed_taken;
+  logic             first_report;
   logic             offer_cut;
-  logic [3:0]       blocks_cut;
+  logic [2:0]       cut_none;
+  logic [2:0]       cut_offer;
+  logic [2:0]       cut_last;
+  logic [2:0]       cut_more;
+  logic [2:0]       blocks_cut;
   logic             take_report;
   logic             input_more_lost;
   logic             main_more_lost;
@@ -429,7 +434,8 @@ module encoder_lane #(
   // take reported at once, else until the first descriptor leaves the main
   // stage
   assign take_now = (desc_fire & ~in_block) | leave_start;
-  assign take_report = (desc_fire & ~in_block & (~common_now | restart_take) & (boundary_known | tlast_taken)) | leave_start;
+  assign first_report = ~in_block & (~common_now | restart_take) & (boundary_known | tlast_taken);
+  assign take_report = (desc_fire & first_report) | leave_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -506,14 +512,37 @@ module encoder_lane #(
   // since the domain enters reset just after an edge that may take a
   // descriptor, and a take that the tracker has yet to record counts once.
   // It saturates at seven.
-  assign in_block_after = desc_fire ? ~desc_tlast : in_block;
-  assign lost_after = block_lost - {2'd0, desc_fire & desc_tlast & (block_lost != 3'd0)};
-  assign owed_here[0] = block_owed[0] & ~(take_start & ~take_buffer) & ~(take_report & ~next_buffer);
-  assign owed_here[1] = block_owed[1] & ~(take_start & take_buffer) & ~(take_report & next_buffer);
-  assign offer_cut = ~idle & desc_tvalid & ~desc_tready & ~in_block & ~(leaving & input_target)
-                   & (owed_here == 2'd0) & (lost_after == 3'd0);
-  assign blocks_cut = {1'b0, lost_after} + {3'd0, owed_here[0]} + {3'd0, owed_here[1]}
-                    + {3'd0, in_block_after & (block_lost == 3'd0)} + {3'd0, offer_cut};
+  function automatic logic [2:0] cut_count(input logic current, input logic [2:0] left, input logic [1:0] owed,
+                                           input logic offered);
+    logic [3:0] sum;
+    sum = {1'b0, left} + {3'd0, owed[0]} + {3'd0, owed[1]} + {3'd0, current} + {3'd0, offered};
+    return sum[3] ? 3'd7 : sum[2:0];
+  endfunction
+
+  // Count each outcome of this edge's descriptor handshake from registers,
+  // and let the handshake only choose, since it arrives late from the port
+  assign lost_last = block_lost - {2'd0, block_lost != 3'd0};
+  assign owed_held[0] = block_owed[0] & ~(take_start & ~take_buffer) & ~(leave_start & ~next_buffer);
+  assign owed_held[1] = block_owed[1] & ~(take_start & take_buffer) & ~(leave_start & next_buffer);
+  assign owed_taken[0] = owed_held[0] & ~(first_report & ~next_buffer);
+  assign owed_taken[1] = owed_held[1] & ~(first_report & next_buffer);
+  assign offer_cut = ~idle & ~in_block & (owed_held == 2'd0) & (block_lost == 3'd0);
+  assign cut_none = cut_count(in_block & (block_lost == 3'd0), block_lost, owed_held, 1'b0);
+  assign cut_offer = cut_count(in_block & (block_lost == 3'd0), block_lost, owed_held, offer_cut);
+  assign cut_last = cut_count(1'b0, lost_last, owed_taken, 1'b0);
+  assign cut_more = cut_count(block_lost == 3'd0, block_lost, owed_taken, 1'b0);
+
+  always_comb begin
+    if (!desc_tvalid) begin
+      blocks_cut = cut_none;
+    end else if (!desc_tready) begin
+      blocks_cut = (leaving & input_target) ? cut_none : cut_offer;
+    end else if (desc_tlast) begin
+      blocks_cut = cut_last;
+    end else begin
+      blocks_cut = cut_more;
+    end
+  end
 
   clock_gate u_cut_gate (
     .clk       (clk),
@@ -525,10 +554,8 @@ module encoder_lane #(
   always_ff @(posedge cut_clk) begin
     if (!rst_n) begin
       block_kept <= 3'd0;
-    end else if (blocks_cut[3]) begin
-      block_kept <= 3'd7;
     end else begin
-      block_kept <= blocks_cut[2:0];
+      block_kept <= blocks_cut;
     end
   end
 
@@ -543,7 +570,7 @@ module encoder_lane #(
     if (!rst_n) begin
       block_lost <= control_rst_n ? block_kept : 3'd0;
     end else begin
-      block_lost <= lost_after;
+      block_lost <= lost_last;
     end
   end
 
