@@ -228,12 +228,16 @@ module block_tracker #(
   end
 
   // The blocks that each lane owes as they stand after this edge, for the
-  // lanes' record of a compute reset, which enters just after an edge
+  // lanes' record of a compute reset, which enters just after an edge. A
+  // written buffer that completes at this edge has every lane of its tag
+  // begun, so the buffer's next state is left out, to keep the read side off
+  // this path.
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
-      tag_valid_after[buffer] = (state_next[buffer] == WRITE) | ((state_next[buffer] == FREE) & (taken_next[buffer] != '0));
+      tag_valid_after[buffer] = (state[buffer] == WRITE)
+                              | ((state[buffer] == FREE) & (opening[buffer] | ((taken[buffer] | take_here[buffer]) != '0)));
       tag_active_after[buffer] = lanes_of(tag_load[buffer] ? tag_lines_next[buffer] : tag_lines[buffer]);
-      begun_after[buffer] = taken_next[buffer] | started_next[buffer];
+      begun_after[buffer] = taken[buffer] | take_here[buffer] | started[buffer] | start_taken[buffer];
       for (int lane = 0; lane < LANES; lane++) begin
         block_owed[2*lane + buffer] = tag_valid_after[buffer] & tag_active_after[buffer][lane] & ~begun_after[buffer][lane];
       end
