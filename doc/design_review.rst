@@ -688,7 +688,9 @@ the records of a compute reset, and the order in which two blocks close)
 was read against the interface by a reviewer who had no part in it, with
 concrete cases run in short simulations, twice: the first reading found
 H1 and H2, and a second reading of the mended RTL found H3 to H5. All were
-mended before the layout run.
+mended before run 58. After that run three more faults of the repair came
+to light (H6 to H8). Their mend was read twice in the same way, and the
+readings found H9 to H13, all mended before run 59.
 
 .. list-table::
    :header-rows: 1
@@ -747,3 +749,84 @@ mended before the layout run.
      - A lane whose descriptor boundary is unknown takes the cut rest,
        quietly, before it waits for block ``T``.
      - ``off_reset_takeover`` (``lost_takeover`` beside it)
+   * - H6
+     - After power-up only lane 3 runs, and an ``APPLY`` at ``T`` = 0 moves
+       all traffic to lane 0, which was never active. Lane 0 had left
+       reset in the dropping state, so it discarded the whole payload of
+       its first symbol before it took a descriptor: wrong samples on
+       lines 0 to 3, no flag. At ``T`` = 2 the lane restarted a symbol
+       late, and on the 12-line part traffic stopped for good.
+     - high
+     - A lane that is off in the first cycle after reset and has no record
+       of the reset leaves the dropping state at once.
+     - ``first_takeover``
+   * - H7
+     - Lane 3 waits at the first descriptor of block 1 while the other
+       lanes take that block, and ``rst_n`` is pulsed with lane 3 off in
+       the configuration adopted. At its return lane 3 took the owed block
+       through a buffer, paired with the others' next block: ``MISMATCH``
+       and every later block dropped.
+     - high
+     - The block record counts the tagged blocks that the lane has not
+       begun (``block_owed``) besides the one that it is inside, and the
+       lane discards that many blocks without a buffer.
+     - ``off_reset_owed``
+   * - H8
+     - Lane 0 is off across a compute reset with symbol 3 open, its
+       ``fr_pay_tlast`` word empty and held by the framer, and comes back
+       at symbol 19, numbered 3 again. It took the stale word as symbol
+       19's first bits: every sample of lines 0 to 3 wrong, no flag.
+     - high
+     - An open symbol is recorded at the reset, and such a lane drops
+       through the next ``fr_pay_tlast`` word before it seeks its block 0's
+       symbol.
+     - ``off_reset_wrap``, ``off_reset_tlast`` at a gap of 16
+   * - H9
+     - The first mend of H8 put an open symbol in the payload record, so the
+       lane resynchronized alone and sent zeros for up to seven symbols,
+       five at a gap of 12 (``off_reset_tlast`` failed).
+     - medium
+     - A record of its own for an open symbol with no word held (the fix of
+       H8 above), exact from the block 0 of the return.
+     - ``off_reset_tlast`` (gaps 7, 9, 12, 16)
+   * - H10
+     - A second reset while a lane that came back still discards the rest
+       of its cut block, with the other lanes already in a block tagged
+       with it: the count kept one block, and the lane took the tagged
+       block as its own.
+     - high
+     - The count adds the tagged blocks to what is left of the earlier
+       count.
+     - ``off_reset_again``
+   * - H11
+     - The compute domain enters reset at the edge that takes a block's
+       first descriptor (counted as taken by the interface): the count
+       missed that block. At an edge that takes a last descriptor, it
+       counted a block that had ended.
+     - medium
+     - The count is taken as it stands after the edge.
+     - ``off_reset_first_take``, ``off_reset_last_take``
+   * - H12
+     - A lane switched off at ``T`` by an ``APPLY`` pending at the reset,
+       inside a block that no lane had started the next of: nothing counted
+       the blocks before ``T`` that the framer might still offer, and the
+       interface did not say whether it may. A first descriptor on offer at
+       the reset cannot be withdrawn. A block that another lane took in the
+       cycle before the reset was not yet tagged.
+     - high
+     - The interface states which blocks the framer must still offer (the
+       rest of the lane's block, those that another lane had started, and
+       otherwise one whose first descriptor was on offer) and that it
+       offers no other. The count takes the tracker's tags after the edge
+       and a first descriptor on offer that the lane does not take.
+     - ``off_reset_offered`` (the first descriptor on offer); the untagged block of the cycle before the reset has no test
+   * - H13
+     - An ``APPLY`` that switches the lane off at a block that another lane
+       had started reaches the compute side around the reset: the count
+       kept the block under the old tag, though the framer then sends the
+       lane no such block.
+     - medium
+     - The tags are taken as the tracker leaves them after the edge, a late
+       adoption included, and the interface states that an ``APPLY`` after
+       that edge changes none of the counted blocks.
+     - no bench test: the bench cannot place an ``APPLY`` at that edge
