@@ -94,7 +94,6 @@ module encoder_lane #(
   logic             restart_take;
   logic             take_clk;
   logic             last_clk;
-  logic             cut_clk;
   logic             cut_lost_clk;
   logic [2:0]       block_kept;
   logic [2:0]       block_lost;
@@ -544,18 +543,13 @@ module encoder_lane #(
     end
   end
 
-  clock_gate u_cut_gate (
-    .clk       (clk),
-    .enable    (rst_n | ~control_rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (cut_clk)
-  );
-
-  always_ff @(posedge cut_clk) begin
-    if (!rst_n) begin
-      block_kept <= 3'd0;
-    end else begin
+  // The count is on the ungated clock, since its capture must not come
+  // early against the tracker's registers that feed it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       block_kept <= blocks_cut;
+    end else if (!control_rst_n) begin
+      block_kept <= 3'd0;
     end
   end
 

@@ -136,6 +136,8 @@ module payload_buffer (
   logic        awake;
   logic        settled;
   logic        restart;
+  logic        kept_next;
+  logic        open_kept_next;
 
   assign fire = pay_tvalid & pay_tready;
 
@@ -305,16 +307,20 @@ module payload_buffer (
   // from a register, since a lane takes no word in its first active cycle.
   // The state that reset itself sets counts only from the second cycle
   // after reset.
+  assign kept_next = rst_n & (head_valid | awake | lost | (settled & ~open_lost & (dropping | restarting)));
+  assign open_kept_next = rst_n & ((settled & symbol_open) | open_lost);
+
+  // Clock the records only when they change
   clock_gate u_kept_gate (
     .clk       (clk),
-    .enable    (rst_n | ~control_rst_n),
+    .enable    ((rst_n | ~control_rst_n) & ((kept_next != kept) | (open_kept_next != open_kept))),
     .scan_en   (scan_en),
     .gated_clk (kept_clk)
   );
 
   always_ff @(posedge kept_clk) begin
-    kept <= rst_n & (head_valid | awake | lost | (settled & ~open_lost & (dropping | restarting)));
-    open_kept <= rst_n & ((settled & symbol_open) | open_lost);
+    kept <= kept_next;
+    open_kept <= open_kept_next;
   end
 
   // Take the record while the compute domain is in reset, so that it is
@@ -343,12 +349,10 @@ module payload_buffer (
       pay_tready <= 1'b0;
       stale_wait <= 1'b0;
       awake <= 1'b0;
-      settled <= 1'b0;
       open_symbol <= 4'd0;
     end else begin
       stale_wait <= stale_head;
       awake <= ~idle;
-      settled <= 1'b1;
 
       // Symbol of the word that holds the last bit taken
       if (advance & (take != 5'd0)) begin
@@ -397,7 +401,9 @@ module payload_buffer (
     if (!rst_n) begin
       restarting <= 1'b1;
       found_symbol <= 4'd0;
+      settled <= 1'b0;
     end else begin
+      settled <= 1'b1;
       if (restart | symbol_match) begin
         restarting <= 1'b0;
       end else if (drop_start | seek) begin
