@@ -194,9 +194,10 @@ proc load_count {net} {
   return $loads
 }
 
-# Return the reset tree of a synchronizer: the net within four cells after
-# its last stage that reaches most RESET_B pins through buffers, and the
-# buffered nets below it. Timing-driven global placement has buffered the
+# Return the reset tree of a synchronizer: the net within four logic cells
+# after its last stage that reaches most RESET_B pins through buffers, and
+# the buffered nets below it. Buffers do not count as cells, since
+# synthesis may put one between the test-mode select and its inverter. Timing-driven global placement has buffered the
 # tree already.
 proc reset_tree {prefix} {
   set block [ord::get_db_block]
@@ -228,14 +229,16 @@ proc reset_tree {prefix} {
         set best $tree
         set best_resets $resets
       }
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] || [$master isBlock] || [$master findMTerm CLK] ne "NULL" || [string match sg13g2_buf_* [$master getName]]} {
-          continue
-        }
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
+      foreach tree_net $tree {
+        foreach iterm [$tree_net getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {[$iterm isOutputSignal] || [$master isBlock] || [$master findMTerm CLK] ne "NULL" || [string match sg13g2_buf_* [$master getName]]} {
+            continue
+          }
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
           }
         }
       }
