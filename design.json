@@ -70,7 +70,7 @@
       "+test=compute_reset+reset_skew+apply_after_start+early_apply+resync_apply+lost_once+lost_twice+lost_takeover+off_reset_takeover",
       "+test=fabric_reset+reset_edges+off_reset_first_take+wrong_low_number+early_join+held_join+first_takeover",
       "+test=single_line+odd_tones+symbol_wrap+wrong_zero_number+wrong_one_number+wrong_target_number+ahead_number+far_ahead_number+ahead_number_spare+behind_number+wrapped_number+behind_last_block+off_reset_owed",
-      "+test=error_phases+off_reset_lag_take",
+      "+test=error_phases+off_reset_lag_take+off_reset_fresh_takeover",
       "+test=flag_clear+late_apply+replaced+late_apply_flag+late_other+symbol_start_flag+held_start_flag+zero_symbol+zero_wrong_number+zero_wrong_exact+off_reset_wrap+off_reset_last_take"
     ]
   },
