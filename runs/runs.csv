@@ -54,3 +54,6 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 58-release-1-5,2026-12-22,797059f,make signoff (16-line part; eco variant; 28 passed; failed design on 13 bench runs; project checks not run),0.310,0.000,0.040,0,,,
 58-l12-release-1-2,2026-12-22,797059f,make signoff (12-line part; 28 passed; failed design on 13 bench runs; path-classes script stopped on the macro count),0.301,0.000,0.115,0,,,
 58-f160-release-1-3,2026-12-22,797059f,make signoff (160 MHz grade; eco round 1 met setup +0.066; sign-off stopped unfinished),0.066,0.000,0.053,,,,
+59-release-1-5,2026-12-22,cf5f2c3 (flow at d363688),make signoff (16-line part; SIGNOFF PASS 29; project check_ties failed by 1.5 um),0.257,0.000,0.081,0,0,,
+59-l12-release-1-2,2026-12-22,cf5f2c3 (flow at d363688),make signoff (12-line part; SIGNOFF FAIL parasitics on one net; quarter load 40.4%),0.412,0.000,0.102,0,0,,
+59-f160-release-1-3,2026-12-22,cf5f2c3,make signoff (160 MHz grade; SIGNOFF FAIL slack after three ECO rounds),-0.245,,0.085,0,0,,

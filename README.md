@@ -21,14 +21,14 @@ are in `flow/parts/`.
 
 ![16-line part, cells by unit](doc/images/layout.png)
 
-The picture is the layout of the 16-line part's release 1.4 (run 51) with
-every cell coloured by unit, drawn by `make unit-image VARIANT=eco`. The
+The picture is run 59's layout of the 16-line part (not signed off, see
+Status) with every cell coloured by unit, drawn by `make unit-image VARIANT=eco`. The
 five SRAM macros (dark grey) stand in a column at 0.3 of the width, lanes 0
 to 3 (blue, cyan, green, olive) lie to the west and in the channels, the
 read side (red) to the east, and the order table (purple) and the control
 registers (orange) in the north band; the spare clusters are drawn black.
 `doc/images/layout_l12.png` and `doc/images/layout_f160.png` are the
-12-line part's release 1.1 and the grade's release 1.2 from the same run.
+12-line part and the grade from the same run.
 
 ## Parts and releases
 
@@ -67,37 +67,54 @@ open (below).
 
 The sources on main (`REVISION` 0x0105, 0x0102 and 0x0183) carry a second
 repair of the lanes and the block tracker, and **no layout of them is
-signed off yet**. The signed-off layouts are still releases 1.4, 1.1 and
-1.2 of run 51, described below, whose sources are commit e2c74d7.
+signed off**. The signed-off layouts are still releases 1.4, 1.1 and 1.2 of
+run 51, whose sources are commit e2c74d7; the figures in the targets table
+below are theirs.
 
-The second repair mends three faults, each with bench tests that fail on
-release 1.4's RTL and pass now, on the bench lines that sign-off runs:
-a wrong symbol number on one lane's block 0 no longer throws away good
-payload (`ahead_number`, `far_ahead_number`, `ahead_number_spare`); a lane
-that is off across a compute reset never sends wrong samples when it comes
-back (`off_reset_words`, `off_reset_tlast`, `off_reset_block`); and the
-block latency holds with a lane switched off one block behind
-(`lag_latency`, `lag_lead_latency`). Two readings of the repair found five
-more faults (design review, H1 to H5), mended with their tests. The
-interface gives the rules that changed (Blocks and symbols, Acceptance and
-latency, Resynchronization, the `REVISION` table).
+Run 59 (`runs/59-releases-1-5-1-2-1-3.rst`) laid out the sources on main
+(`make signoff` of cf5f2c3, the 16-line and 12-line parts from d363688,
+which mends the spare-cell script; same RTL and constraints as main):
 
-Run 58 (`runs/58-releases-1-5-1-2-1-3.rst`), `make signoff` of 797059f,
-routed all three parts. On the 16-line and 12-line parts every sign-off
-check passed except `design`, which failed because the bench had 13 runs
-against sign-off's 12; the grade's sign-off did not end before the run
-was stopped, and the project checks after `make path-classes` did not run.
-Commit 9b50dd4 puts the bench back on 12 lines (16 of 16 bench items on
-each part) and mends the path-class script's macro count for the 12-line
-part. A new `make signoff` is the next work; until it passes, the figures
-below are run 51's, of the releases before.
+| Part | Setup at slow, hold at the worst corner (ns) | `signoff` | Project checks | Idle, quarter (% of full) |
+|---|---|---|---|---|
+| 16-line | +0.257, +0.081 | SIGNOFF PASS (29 checks) | all but the tie check: one tie net 101.5 um against 100 um | 8.9, 37.3 |
+| 12-line | +0.412, +0.102 | SIGNOFF FAIL: `parasitics`, one net of 25,961 without full parasitics | all but power: quarter 40.4% against 40% | 11.0, 40.4 |
+| 160 MHz grade | -0.245, +0.085 | SIGNOFF FAIL: `slack` after three ECO rounds | all passed | 8.6, 37.4 |
 
-CI on 797059f (`.ci/run`, fresh clone, empty HOME, beside run 58): 12
-passed and 4 failed, in 26 minutes 15 seconds: the three parts' `design`
-checks on the 13 bench runs and the `main_valid` proof, whose harnesses
-lacked the lane's new ports. Both are mended in 9b50dd4 (`make
-prove-main-valid` passes and fails as it must on `main_valid` stuck at 1);
-CI was not run again.
+Each miss stands in `signoff/pending` with its cause. The layout pictures
+are run 59's.
+
+The second repair mends the faults below. Each has bench tests that fail
+on the RTL before its mend and pass now, on the bench lines that sign-off
+runs:
+
+- A wrong symbol number on one lane's block 0 no longer throws away good
+  payload (`ahead_number`, `far_ahead_number`, `ahead_number_spare`).
+- A lane that is off across a compute reset never sends wrong samples when
+  it comes back: it is exact from its return, or its lines are zeros until
+  it restarts (`off_reset_words`, `off_reset_tlast`, `off_reset_block`,
+  `off_reset_wrap`). The blocks that the reset cut off from it are
+  discarded without a buffer, so its later blocks pair with the other
+  lanes' (`off_reset_owed`, `off_reset_again`, `off_reset_first_take`,
+  `off_reset_last_take`, `off_reset_offered`).
+- A lane that takes over all traffic after a reset starts in step at
+  `T` = 0 and resynchronizes from the `APPLY` at another `T`
+  (`first_takeover`).
+- The block latency holds with a lane switched off one block behind
+  (`lag_latency`, `lag_lead_latency`).
+
+Four readings of the repair by a reviewer who had no part in it found
+thirteen faults in all (design review, H1 to H13), mended before run 59,
+all but one with a test. The interface gives the rules that changed
+(Blocks and symbols, Acceptance and latency, Resynchronization, the
+`REVISION` table), among them what the framer must still offer a lane that
+is off after a compute reset.
+
+CI (`.ci/run`, fresh clone, empty HOME) on 45a9962, the sources of this
+commit: 16 passed, 0 failed, in 15 minutes 58 seconds, beside other runs:
+each part's function checks (bench 16 of 16, coverage, mutants), the
+`main_valid` proof, each part's flow through placement with its floorplan
+and early sign-off, the four-state checks and the 16-line parts' pins.
 
 ### Targets and results, run 51
 
@@ -160,25 +177,45 @@ row with its cause; it is empty.
   before stay rebuildable from their commits: 1.2, 1.3, the 12-line part's
   1.0 and the grade's 1.1 (`make release-...`, below); not rebuilt this
   time.
-- CI (`.ci/run`) in a fresh clone with an empty HOME: 16 passed, 0
-  failed, in 8 minutes 51 seconds on commit 0581bbd (10 minutes 3 seconds
-  on e2c74d7 beside run 51's sign-off), within the 20-minute aim: the three
-  parts' function checks with the last tests, the `main_valid` proof, each
-  part's flow through placement with its floorplan, early sign-off and
-  four-state checks, and the 16-line parts' pins.
+- The faults of the second repair, H1 to H13 of the design review, each
+  but H13 with a bench test that fails on the RTL before its mend; every
+  part's bench passes its 16 items on 45a9962.
 
 ### Open
 
-- Releases 1.5, 1.2 and 1.3 (the sources on main) are not signed off:
-  run 58 stopped unfinished (above). Releases 1.4, 1.1 and 1.2 of run 51
-  miss the three faults that the second repair mends, among them the block
-  latency with a lane one block behind (design review F5).
+- No layout of the sources on main is signed off (Status): the grade's
+  setup (-0.245 ns on lane 3's payload FIFO clock-gate enables, a path
+  from the tracker's `active_enable` through the lane's restart decision
+  against a gate clock 1.8 ns early), the 12-line part's one net without
+  full parasitics (cause not found), its quarter load (40.4%; the reset
+  records of the second repair and their clocks add about 0.5 mW at every
+  load against release 1.1, and clocking the records only on change saved
+  too little), and the 16-line part's tie net (101.5 um against 100 um).
+  Releases 1.4, 1.1 and 1.2 of run 51 miss the faults that the second
+  repair mends.
+- A lane that ran traffic before both resets and is switched on beside
+  running lanes after them failed a trial bench part (`off_reset_fresh`,
+  on no bench line): its bank writes from slot 2 of its first block did
+  not match. Whether the RTL or the bench is at fault is not known.
+- The records of a compute reset count the blocks that the framer must
+  still offer a lane that is off after it, and the interface states that
+  rule. Two of its cases have no bench test: a block that another lane
+  took in the cycle before the reset (design review H12), and an `APPLY`
+  that reaches the compute side around the reset (H13).
+- Surviving mutants in sign-off's sample (CI on 45a9962; 29 of 30 and 18
+  of 20 on the 16-line part and the grade, 30 of 30 and 18 of 20 on the
+  12-line part): `leave_start` in the start symbol's select, argued
+  equivalent in `runs/51-releases-1-4-1-1-1-2.rst`; `closing[~last_opened]`
+  stuck at 0 in the close grant, with neither a test nor a written
+  argument; and `main_valid` without its reset, proved by `make
+  prove-main-valid`. The sample of d363688 also left the constant of
+  `symbol_open` after a restart and `owed_held[0]` in the cut-block count;
+  `off_reset_fresh_takeover` and `off_reset_lag_take` kill both on
+  45a9962. The mirror of `owed_held[0]`, for buffer 1, has no test of its
+  own.
 - The lane latency does not hold at the first block 0 after a wrong block
   or symbol number where a lane discards stale payload words one a cycle
   (interface, Acceptance and latency); the bench leaves that block untimed.
-- A stale payload word of a symbol 16 symbols, or a multiple of 16, before
-  the one where a lane comes back carries the block's number and is taken
-  (interface, Resynchronization); the bench has no pass for it.
 - The compute reset's clears reach the order table's SRAM later than one
   period allows (-4.53 ns at slow on the 16-line part, through the stall
   flop and the read side's fetch), and the clears of the output port
@@ -193,13 +230,6 @@ row with its cause; it is empty.
   ITU-T G.993.2, whose text is not on this machine; neither have the
   model's constellation tables for b = 3 and odd b >= 5, typed in from
   memory of the standard.
-- Surviving mutants in sign-off's sample (CI on 0581bbd): `leave_start`
-  in the start symbol's select, which a step-by-step argument finds
-  equivalent (`runs/51-releases-1-4-1-1-1-2.rst`), and `main_valid` without
-  its reset, proved equivalent from reset by `make prove-main-valid`; the
-  sign-off check reads neither argument nor proof. The others that runs 51
-  and 52 left now have tests (`symbol_start_flag`, `held_start_flag`,
-  `early_apply` on every lane).
 - `symbol_start_flag`, which kills the mutant of `skip` in the payload
   buffer's `last_consumed`, needs unused bits in the two tlast words before
   the symbols that it measures; it prints them and does not require them.
