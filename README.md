@@ -103,9 +103,10 @@ runs:
 - The block latency holds with a lane switched off one block behind
   (`lag_latency`, `lag_lead_latency`).
 
-Four readings of the repair by a reviewer who had no part in it found
-thirteen faults in all (design review, H1 to H13), mended before run 59,
-all but one with a test. The interface gives the rules that changed
+The design review lists thirteen faults of the repair (H1 to H13): ten
+found by four readings of the RTL by a reviewer who had no part in it, and
+three found after run 58. All were mended before run 59, all but one with
+a test. The interface gives the rules that changed
 (Blocks and symbols, Acceptance and latency, Resynchronization, the
 `REVISION` table), among them what the framer must still offer a lane that
 is off after a compute reset.
