@@ -336,6 +336,7 @@ PART_CORES := 4
 
 signoff:
 	rm -rf $(WORK) $(CURDIR)/build/views $(CURDIR)/build/signoff
+	mkdir -p $(CURDIR)/build
 	$(MAKE) --no-print-directory -k -j 3 signoff-parts
 
 signoff-parts: $(addprefix signoff-,$(PARTS))
