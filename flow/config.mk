@@ -78,7 +78,7 @@ export POST_RESIZE_TCL = $(BLOCK_FLOW)/post_resize.tcl
 export PRE_RESIZE_TCL = $(BLOCK_FLOW)/ties.tcl
 export TIE_MAX_FANOUT = 8
 export TIE_MAX_DISTANCE = 100
-export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/check_placement.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/post_detail_place.tcl
 
 
 # Clock tree. The gates' own trees are built ahead of the tree builder,
