@@ -122,12 +122,13 @@ foreach gate $gates {
 # gate, so that it runs only while the gate is open. A nested gate's
 # registers get none. The precoder output register's gates get no delay
 # either, because the output register moves to an early branch after the
-# tree is built. Nor does the applied configuration's gate: the lanes read
-# those registers through the block tracker's adoption in the first cycle
-# after a compute reset, across the die and into their gate enables, and
-# at 6.25 ns those paths missed by 0.59 ns at global route (run 38). Without
-# the delay cell they launch about 0.68 ns earlier at the slow corner.
-set early_gates {u_port.* u_control.u_apply_gate.*}
+# tree is built. Nor do the gates of the applied configuration and of the
+# block tracker's configuration in force: the lanes read those registers
+# through the tracker, across the die and into their payload clock-gate
+# enables, whose gate clocks come some 1.7 ns ahead of the mean. Without
+# the delay cell the registers launch about 0.7 ns earlier at the slow
+# corner, and the paths into them have more than 1.6 ns to spare.
+set early_gates {u_port.* u_control.u_apply_gate.* u_tracker.u_config_gate.*}
 set buffers 0
 set delays 0
 foreach gate $gates {
