@@ -48,6 +48,7 @@ module tone_reorder #(
   logic [127:0]                    source;
   logic [3:0]                      source_read;
   logic [4*POSITIONS-1:0]          write_order;
+  logic [POSITIONS-1:0]            write_active;
 
   logic [511:0]                    send_samples;
   logic [15:0]                     send_active;
@@ -115,10 +116,13 @@ module tone_reorder #(
   end
 
   assign write_order = write_parity ? block_order[1] : block_order[0];
+  assign write_active = write_parity ? block_active[1] : block_active[0];
 
   // Write each position from the bank holding its line. The tone is
   // then stored in precoder order, so a beat is four adjacent positions
-  // and no crossbar stands before the output register.
+  // and no crossbar stands before the output register. A position whose
+  // line is not active is not written, because the output register sends
+  // zero for it whatever the position holds.
   for (genvar position = 0; position < POSITIONS; position++) begin : g_position
     logic [1:0]  line_bank;
     logic [1:0]  line_step;
@@ -135,7 +139,7 @@ module tone_reorder #(
       logic        slot_clk;
       logic [31:0] sample_store;
 
-      assign slot_enable = line_here & (write_half == half);
+      assign slot_enable = line_here & (write_half == half) & write_active[position];
 
       clock_gate u_slot_gate (
         .clk       (clk),
