@@ -120,14 +120,22 @@ module tone_reorder #(
 
   // Write each position from the bank holding its line. The tone is
   // then stored in precoder order, so a beat is four adjacent positions
-  // and no crossbar stands before the output register. A position whose
-  // line is not active is not written, because the output register sends
-  // zero for it whatever the position holds.
+  // and no crossbar stands before the output register.
   for (genvar position = 0; position < POSITIONS; position++) begin : g_position
     logic [1:0]  line_bank;
     logic [1:0]  line_step;
     logic        line_here;
     logic [31:0] line_sample;
+    logic        position_clk;
+
+    // Clock the position's slots only while its line is active. The output
+    // register sends zero for an inactive line whatever its slot holds.
+    clock_gate u_active_gate (
+      .clk       (clk),
+      .enable    (write_active[position]),
+      .scan_en   (scan_en),
+      .gated_clk (position_clk)
+    );
 
     assign line_bank   = write_order[4*position+2 +: 2];
     assign line_step   = write_order[4*position +: 2];
@@ -139,10 +147,10 @@ module tone_reorder #(
       logic        slot_clk;
       logic [31:0] sample_store;
 
-      assign slot_enable = line_here & (write_half == half) & write_active[position];
+      assign slot_enable = line_here & (write_half == half);
 
       clock_gate u_slot_gate (
-        .clk       (clk),
+        .clk       (position_clk),
         .enable    (slot_enable),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
