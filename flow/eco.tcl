@@ -119,6 +119,96 @@ proc shorten_macro_outputs {distance} {
   return $moved
 }
 
+# Return the nets whose extracted wire reaches only some of their pins. The
+# router can join several paths of one net at a single point on Metal2 and
+# Metal3, and the extractor then left one branch of such a net unconnected
+# while the routing itself was whole, which sign-off fails as partial
+# parasitics. Those nets are routed again in a round.
+proc partial_nets {} {
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  set nets {}
+  set partial 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set partial 1
+      continue
+    }
+    if {[regexp {^Found } $line]} {
+      set partial 0
+      continue
+    }
+    if {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+      set pin [sta::sta_to_db_pin [get_pins $driver]]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        error "eco: no net on the partially extracted driver $driver"
+      }
+      lappend nets [$pin getNet]
+      puts "eco: [[$pin getNet] getName], driven by $driver, has partial parasitics"
+    }
+  }
+  return $nets
+}
+
+# Move a cell to the nearest free place in its row segment, one to twenty
+# sites away, and return the number of sites moved (0 when none is free).
+proc move_to_free_site {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set segment ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set segment $row_box
+      set site [[$row getSite] getWidth]
+    }
+  }
+  if {$segment eq ""} {
+    return 0
+  }
+
+  # note what stands in the row within reach
+  set reach [expr {20 * $site}]
+  set taken {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
+    }
+    if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach} {
+      lappend taken [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set blockage_box [$blockage getBBox]
+    if {[$blockage_box yMax] > [$box yMin] && [$blockage_box yMin] < [$box yMax]} {
+      lappend taken [list [$blockage_box xMin] [$blockage_box xMax]]
+    }
+  }
+
+  for {set step 1} {$step <= 20} {incr step} {
+    foreach sign {-1 1} {
+      set x [expr {[$box xMin] + $sign * $step * $site}]
+      if {$x < [$segment xMin] || $x + $width > [$segment xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setLocation $x [$box yMin]
+        return [expr {$sign * $step}]
+      }
+    }
+  }
+  return 0
+}
+
 # Time each corner in a session of its own, as sign-off does. With both
 # corners loaded, the mean clock arrival that the port constraints count from
 # mixes the corners, and a scan input read 0.28 ns worse on hold at slow
@@ -151,8 +241,9 @@ proc measure {label} {
   lassign [corner_slack fast $work/eco_measure] fast_setup fast_hold
   set setup [expr {min($slow_setup, $fast_setup)}]
   set hold [expr {min($slow_hold, $fast_hold)}]
-  set electrical [expr {[electrical_misses] + [fanout_misses] + [check_antennas]}]
-  puts [format "eco: %s: setup %+.3f ns, hold %+.3f ns, %d slew, capacitance, fanout and antenna misses" $label $setup $hold $electrical]
+  set ::partial_nets [partial_nets]
+  set electrical [expr {[electrical_misses] + [fanout_misses] + [check_antennas] + [llength $::partial_nets]}]
+  puts [format "eco: %s: setup %+.3f ns, hold %+.3f ns, %d slew, capacitance, fanout, antenna and partial-parasitics misses" $label $setup $hold $electrical]
   return [list $setup $hold $electrical]
 }
 
@@ -203,6 +294,37 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   remove_fillers
   global_route -start_incremental
 
+  # Move a cell of each net with partial parasitics by a site or more, its
+  # driver where it can, so that the router joins the net's paths anew.
+  # Routed again in place, such a net took the same paths and stayed
+  # partial. The move comes ahead of legalization, which would otherwise
+  # fill the new place with filler cells.
+  foreach net $::partial_nets {
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[$cell getPlacementStatus] ne "PLACED" || [[$cell getMaster] isBlock]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set cells [linsert $cells 0 $cell]
+      } else {
+        lappend cells $cell
+      }
+    }
+    set moved 0
+    foreach cell $cells {
+      set moved [move_to_free_site $cell]
+      if {$moved != 0} {
+        puts "eco: [$cell getName] moved by $moved sites for [$net getName]"
+        break
+      }
+    }
+    if {$moved == 0} {
+      puts "eco: no free site beside a cell of [$net getName]"
+    }
+  }
+
   # Repair slew and capacitance only where they miss. repair_design also
   # counts the router's antenna diodes as fanout, and would buffer nets that
   # sign-off, leaving the diodes aside, finds within the limit of 8.
@@ -233,6 +355,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  foreach net $::partial_nets {
+    dict set touched [$net getName] $net
   }
   dict for {name net} $touched {
     set wire [$net getWire]
