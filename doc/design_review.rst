@@ -573,11 +573,13 @@ to G10).
        configuration and the lane's checks missed by 0.062 ns after the
        tree and by 0.593 ns at global route, with 30 failing endpoints.
      - high
-     - The applied configuration's registers get no delay cell behind
-       their gate, so they launch about 0.68 ns earlier at slow, and the
-       specification's budgets give gate enables their own row.
+     - The registers of the applied configuration, and of the block
+       tracker's configuration in force, which the lanes read since the
+       repair of the tracker, get no delay cell behind their gate, so they
+       launch about 0.7 ns earlier at slow, and the specification's
+       budgets give gate enables their own row.
      - run 38 (the same classes after the tree and at global route); run
-       41, the enables at +0.065 ns signed off
+       41, the enables at +0.065 ns signed off; run 60, the tracker's gate
    * - G7
      - The precoder outputs have 1.98 ns from the clock at the pin, and
        release 1.2's output register already drove ``pc_*`` up to 2.01 ns
