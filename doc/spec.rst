@@ -386,8 +386,9 @@ gate's registers wait none, because the second gate and the buffer ahead of
 it are their delay. The registers of the applied configuration and of the
 block tracker's configuration in force wait none either, because the lanes'
 payload gate enables read them against early gate clocks (design review
-G6). The level of each gate is found before any tree is built. After the tree, port registers more than 0.3 ns from their clock's
-mean are brought toward it: early ones by buffers at their clock pin, late
+G6). The level of each gate is found before any tree is built. After the
+tree, port registers more than 0.3 ns from their clock's mean are brought
+toward it: early ones by buffers at their clock pin, late
 ones by taking the delay cell out of their gate's branch. Each macro
 clock pin also waits one delay cell, because the registers that drive the
 macros' address and data sit behind gates, while the macros' read paths have
@@ -543,9 +544,7 @@ clocked only at a block's first or last descriptor and once when the lane
 goes idle.
 
 On the read side the assembly slots of lines out of showtime are never
-clocked. Each position's two slots hang below a gate of its own, enabled by
-the active bit of the position's line in the stored order of the block being
-written, and an output slot that carries such a line is not clocked once it
+clocked, and an output slot that carries such a line is not clocked once it
 holds zero. Each output slot also has its own copy of the beat select, which
 moves only to a beat where that slot carries a line in showtime and returns
 to beat 0 at each new block. At quarter load the four copies stand still for

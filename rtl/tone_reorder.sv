@@ -48,7 +48,6 @@ module tone_reorder #(
   logic [127:0]                    source;
   logic [3:0]                      source_read;
   logic [4*POSITIONS-1:0]          write_order;
-  logic [POSITIONS-1:0]            write_active;
 
   logic [511:0]                    send_samples;
   logic [15:0]                     send_active;
@@ -116,7 +115,6 @@ module tone_reorder #(
   end
 
   assign write_order = write_parity ? block_order[1] : block_order[0];
-  assign write_active = write_parity ? block_active[1] : block_active[0];
 
   // Write each position from the bank holding its line. The tone is
   // then stored in precoder order, so a beat is four adjacent positions
@@ -126,16 +124,6 @@ module tone_reorder #(
     logic [1:0]  line_step;
     logic        line_here;
     logic [31:0] line_sample;
-    logic        position_clk;
-
-    // Clock the position's slots only while its line is active. The output
-    // register sends zero for an inactive line whatever its slot holds.
-    clock_gate u_active_gate (
-      .clk       (clk),
-      .enable    (write_active[position]),
-      .scan_en   (scan_en),
-      .gated_clk (position_clk)
-    );
 
     assign line_bank   = write_order[4*position+2 +: 2];
     assign line_step   = write_order[4*position +: 2];
@@ -150,7 +138,7 @@ module tone_reorder #(
       assign slot_enable = line_here & (write_half == half);
 
       clock_gate u_slot_gate (
-        .clk       (position_clk),
+        .clk       (clk),
         .enable    (slot_enable),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
