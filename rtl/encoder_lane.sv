@@ -813,6 +813,7 @@ module encoder_lane #(
 
   payload_buffer u_payload (
     .clk             (clk),
+    .extract_clk     (extract_clk),
     .rst_n           (rst_n),
     .control_rst_n   (control_rst_n),
     .scan_en         (scan_en),

@@ -2,6 +2,7 @@
 
 module payload_buffer (
   input  logic        clk,
+  input  logic        extract_clk,
   input  logic        rst_n,
   input  logic        control_rst_n,
   input  logic        scan_en,
@@ -349,15 +350,9 @@ module payload_buffer (
       pay_tready <= 1'b0;
       stale_wait <= 1'b0;
       awake <= 1'b0;
-      open_symbol <= 4'd0;
     end else begin
       stale_wait <= stale_head;
       awake <= ~idle;
-
-      // Symbol of the word that holds the last bit taken
-      if (advance & (take != 5'd0)) begin
-        open_symbol <= (offset_sum[5] & (offset_sum[4:0] != 5'd0)) ? high_symbol : low_symbol;
-      end
 
       fifo_count <= flush ? 2'd0 : fifo_count_next;
       word_count <= flush ? 2'd0 : word_count_next;
@@ -385,6 +380,17 @@ module payload_buffer (
       end else if (symbol_begin | (advance & (take != 5'd0))) begin
         symbol_open <= 1'b1;
       end
+    end
+  end
+
+  // Symbol of the word that holds the last bit taken. Bits are taken only
+  // with a descriptor in the extraction stage, so the register runs on
+  // that stage's clock.
+  always_ff @(posedge extract_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_symbol <= 4'd0;
+    end else if (advance & (take != 5'd0)) begin
+      open_symbol <= (offset_sum[5] & (offset_sum[4:0] != 5'd0)) ? high_symbol : low_symbol;
     end
   end
 
