@@ -17,24 +17,6 @@ dmt_encoder,setup_slack_ns,0.230078
 dmt_encoder,synth_cells,27435
 dmt_encoder,timed_endpoints,21836
 dmt_encoder,wire_length_um,1.82793e+06
-dmt_encoder-meco,bench_block_latency_cycles,8
-dmt_encoder-meco,bench_lane_latency_cycles,7
-dmt_encoder-meco,bench_mtones_per_s,539.8
-dmt_encoder-meco,bench_traffic_end_ns,221131
-dmt_encoder-meco,bench_traffic_start_ns,13212.7
-dmt_encoder-meco,cell_area_um2,565512
-dmt_encoder-meco,core_area_um2,1.74057e+06
-dmt_encoder-meco,die_area_um2,1.82345e+06
-dmt_encoder-meco,excepted_endpoints,1548
-dmt_encoder-meco,exceptions,10
-dmt_encoder-meco,hold_slack_ns,0.077322
-dmt_encoder-meco,max_delays_ns,82.852
-dmt_encoder-meco,period_ns,7.142
-dmt_encoder-meco,power_mw,65.1912
-dmt_encoder-meco,setup_slack_ns,0.369158
-dmt_encoder-meco,synth_cells,26897
-dmt_encoder-meco,timed_endpoints,21495
-dmt_encoder-meco,wire_length_um,1.75938e+06
 dmt_encoder_f160,bench_block_latency_cycles,8
 dmt_encoder_f160,bench_lane_latency_cycles,7
 dmt_encoder_f160,bench_mtones_per_s,616.9
