@@ -336,12 +336,12 @@ PART_CORES := 4
 
 signoff:
 	rm -rf $(WORK) $(CURDIR)/build/views $(CURDIR)/build/signoff
-	mkdir -p $(CURDIR)/build
 	$(MAKE) --no-print-directory -k -j 3 signoff-parts
 
 signoff-parts: $(addprefix signoff-,$(PARTS))
 
 $(addprefix signoff-,$(PARTS)): signoff-%:
+	mkdir -p $(CURDIR)/build
 	$(MAKE) --no-print-directory -j 1 signoff-part PART=$* NUM_CORES=$(PART_CORES) > $(CURDIR)/build/signoff-$*.log 2>&1 \
 	  && echo "signoff: $* passed (build/signoff-$*.log)" \
 	  || { tail -40 $(CURDIR)/build/signoff-$*.log; echo "signoff: $* FAILED (build/signoff-$*.log)"; exit 1; }
