@@ -83,10 +83,9 @@ export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/post_detail_place.tcl
 
 # Clock tree. The gates' own trees are built ahead of the tree builder,
 # which then makes one tree from each clock pin. It uses sg13g2_buf_4 only,
-# since an sg13g2_buf_16 that runs every cycle takes about 27 uW. A part
-# may set a smaller buffer.
+# since an sg13g2_buf_16 that runs every cycle takes about 27 uW.
 export PRE_CTS_TCL = $(BLOCK_FLOW)/gate_trees.tcl
-export CTS_BUF_LIST ?= sg13g2_buf_4
+export CTS_BUF_LIST = sg13g2_buf_4
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1

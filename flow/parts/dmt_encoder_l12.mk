@@ -42,11 +42,3 @@ export SPARE_REACH = 233
 
 # Release that this flow builds, whose GDS digest make check-release holds
 export PART_RELEASE = 1_2
-
-# The tree builder's buffers run in every cycle at every load, so they
-# weigh on the quarter load's share of full load, which the 12-line part
-# meets with the least margin. With sg13g2_buf_2 they took 0.25 mW less at
-# every load than with sg13g2_buf_4, and the share fell from 39.3% to 38.8%
-# at the clock tree stage (run 60), with the port registers still within
-# their allowance and the worst setup path unchanged.
-export CTS_BUF_LIST = sg13g2_buf_2
