@@ -227,9 +227,12 @@ the macros' BIST, bit-mask, unused-port and delay pins are tied too. One
 tie cell serves at most 8 pins, the library's default fanout limit, all
 within 100 um of it, which keeps each tie net well under the library's
 default 0.3 pF (the derivation is in ``flow/config.mk``). The macros' pins
-are served from tie cells in the row beside their pin edge. On release 1.4
-the flow shares 5,321 tie cells into 743 (run 51), and the revision pairs
-keep their 32.
+are served from tie cells in the row beside their pin edge. After detailed
+placement a tie cell that legalization left more than 90 um from a load is
+moved to the free site nearest its loads, and every tie cell is then fixed,
+so that the later legalizations of the tree and repair steps move none. On
+release 1.4 the flow shares 5,321 tie cells into 743 (run 51), and the
+revision pairs keep their 32.
 
 Release 1.2 (run 28) had 184 hold delay cells at the macro inputs (154 of
 them on bank write data), 138 on scan chain hops and 6 on paths from
@@ -541,7 +544,8 @@ descriptor that the lane looks at before taking it are loaded only while a
 descriptor waits, because they are read only then. The synchronization state
 (``synced``, ``block_synced``, ``boundary_known`` and the block's lines) is
 clocked only at a block's first or last descriptor and once when the lane
-goes idle.
+goes idle. The payload buffer's note of the open symbol, which changes only
+when bits are taken, runs on the extraction stage's clock.
 
 On the read side the assembly slots of lines out of showtime are never
 clocked, and an output slot that carries such a line is not clocked once it
