@@ -272,10 +272,11 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 # Repair in rounds, each judged on a fresh extraction of its own routes,
 # until the targets are met or two rounds in a row bring no gain, and keep
 # the best round. Setup is repaired by sizing and pin swaps only, so that
-# every net keeps its extracted wire. New buffers, for slew, capacitance,
-# fanout and hold, are sized on wire-load estimates (EST-0027), so a round
-# that adds them can lose setup, which the next round's sizing recovers on
-# their extracted wires.
+# every net keeps its extracted wire, until a round brings no gain: the next
+# round may also buffer, which a small gate driving a long wire needs. New
+# buffers, for setup, slew, capacitance, fanout and hold, are sized on
+# wire-load estimates (EST-0027), so a round that adds them can lose setup,
+# which the next round's sizing recovers on their extracted wires.
 set stale 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lassign [score $best] electrical slack
@@ -337,7 +338,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {[sta::max_capacitance_check_slack] < 0.0} {
     puts "eco: [shorten_macro_outputs 120] buffers on macro outputs moved toward their pins"
   }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+  if {$stale == 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+  } else {
+    puts "eco: round $round repairs setup with buffers too"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET)
   detailed_placement
   check_placement
