@@ -247,6 +247,18 @@ proc measure {label} {
   return [list $setup $hold $electrical]
 }
 
+# Return what a round may change of a cell: its master, its place and the
+# net on each pin. A pin swap changes only the last, and its nets must be
+# routed again like those of a moved cell.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
 # Score a result by its worst miss against the targets, so that rounds can
 # be compared. Electrical misses count before slack.
 proc score {result} {
@@ -288,7 +300,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # note each cell's master and place
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
   }
 
   # repair
@@ -352,7 +364,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
