@@ -127,8 +127,11 @@ foreach gate $gates {
 # through the tracker, across the die and into their payload clock-gate
 # enables, whose gate clocks come some 1.7 ns ahead of the mean. Without
 # the delay cell the registers launch about 0.7 ns earlier at the slow
-# corner, and the paths into them have more than 1.6 ns to spare.
+# corner. The tracker's lane_join registers still wait the delay cell,
+# because the adoption logic into them leaves them no 0.7 ns to give, and
+# the paths from them to the lanes have more than 1 ns to spare.
 set early_gates {u_port.* u_control.u_apply_gate.* u_tracker.u_config_gate.*}
+set late_registers {u_tracker.lane_join*}
 set buffers 0
 set delays 0
 foreach gate $gates {
@@ -171,13 +174,38 @@ foreach gate $gates {
         set early 1
       }
     }
+    set late {}
+    if {$early && !$nested} {
+      set direct {}
+      foreach entry $registers {
+        set register_name [[[lindex $entry 0] getInst] getName]
+        set is_late 0
+        foreach pattern $late_registers {
+          if {[string match $pattern $register_name]} {
+            set is_late 1
+          }
+        }
+        if {$is_late} {
+          lappend late $entry
+        } else {
+          lappend direct $entry
+        }
+      }
+      set registers $direct
+    }
     if {!$nested && !$early} {
+      set late $registers
+      set registers {}
+    }
+    if {[llength $late]} {
       set delayed [new_clock_net ${name}_delayed]
       place_clock_cell ${name}_delay $delay_master $gated $delayed $gate_x $gate_y
       incr delays
-      incr buffers [build_gate_tree $delayed $registers $name $gate_x $gate_y]
-    } else {
-      incr buffers [build_gate_tree $gated $registers $name $gate_x $gate_y]
+      incr buffers [build_gate_tree $delayed $late $name $gate_x $gate_y]
+    }
+    if {[llength $registers]} {
+      set tree_name [expr {[llength $late] ? "${name}_early" : $name}]
+      incr buffers [build_gate_tree $gated $registers $tree_name $gate_x $gate_y]
     }
   }
 }

@@ -85,7 +85,7 @@ proc cell_kind {inst} {
   if {[regexp {_u_sram_[AB]_CLK_delay$} $name]} {
     return macro_clock
   }
-  if {[regexp {_u_cell_(gates_)?(root_[0-9]+|buffer_[0-9]+_[0-9]+|delay)$} $name]
+  if {[regexp {_u_cell_(gates_|early_)?(root_[0-9]+|buffer_[0-9]+_[0-9]+|delay)$} $name]
       || [regexp {^(clk|fabric_clk)_direct_[0-9]+_(delay|trim|root_[0-9]+|buffer_[0-9]+_[0-9]+)$} $name]} {
     return gate_trees
   }
