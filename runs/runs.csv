@@ -57,3 +57,6 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 59-release-1-5,2026-12-22,cf5f2c3 (flow at d363688),make signoff (16-line part; SIGNOFF PASS 29; project check_ties failed by 1.5 um),0.257,0.000,0.081,0,0,,
 59-l12-release-1-2,2026-12-22,cf5f2c3 (flow at d363688),make signoff (12-line part; SIGNOFF FAIL parasitics on one net; quarter load 40.4%),0.412,0.000,0.102,0,0,,
 59-f160-release-1-3,2026-12-22,cf5f2c3,make signoff (160 MHz grade; SIGNOFF FAIL slack after three ECO rounds),-0.245,,0.085,0,0,,
+60-release-1-5,2026-12-23,5da45dc,make signoff (16-line part; SIGNOFF FAIL slack -0.034 ns at u_port.stall; every project check passed),-0.034,,0.074,0,0,598643,34798
+60-l12-release-1-2,2026-12-23,5da45dc,make signoff (12-line part; SIGNOFF PASS 29; quarter load 40.2% against 40%),0.358,0.000,0.033,0,0,,25978
+60-f160-release-1-3,2026-12-23,5da45dc,make signoff (160 MHz grade; SIGNOFF PASS 29; every project check and the pin comparison passed; release 1.3),0.159,0.000,0.079,0,0,,35940

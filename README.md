@@ -21,7 +21,7 @@ are in `flow/parts/`.
 
 ![16-line part, cells by unit](doc/images/layout.png)
 
-The picture is run 59's layout of the 16-line part (not signed off, see
+The picture is run 60's layout of the 16-line part (not signed off, see
 Status) with every cell coloured by unit, drawn by `make unit-image VARIANT=eco`. The
 five SRAM macros (dark grey) stand in a column at 0.3 of the width, lanes 0
 to 3 (blue, cyan, green, olive) lie to the west and in the channels, the
@@ -44,6 +44,7 @@ registers (orange) in the north band; the spare clusters are drawn black.
 | `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.0 | 22ac7f1 | 41 | Release 1.3's function, outline and pins at 6.25 ns, `REVISION` 0x0180 |
 | `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.1 | da68f5e | 48 | Release 1.0's RTL and settings, laid out by a flow whose builds repeat byte for byte |
 | `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.2 | e2c74d7 | 51 | Release 1.4's function at 6.25 ns, `REVISION` 0x0182, release 1.3's outline and pins |
+| `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.3 | 5da45dc | 60 | The second repair of the lanes and the block tracker at 6.25 ns, `REVISION` 0x0183, release 1.3's outline and pins |
 
 `doc/interface.rst` lists which `REVISION` values carry which function on
 each part.
@@ -65,24 +66,23 @@ open (below).
 
 ## Status
 
-The sources on main (`REVISION` 0x0105, 0x0102 and 0x0183) carry a second
-repair of the lanes and the block tracker, and **no layout of them is
-signed off**. The signed-off layouts are still releases 1.4, 1.1 and 1.2 of
-run 51, whose sources are commit e2c74d7; the figures in the targets table
-below are theirs.
+`make signoff` of commit 5da45dc (run 60, `runs/60-releases-1-5-1-2-1-3.rst`),
+from a clean clone with no `build/` folder, gives:
 
-Run 59 (`runs/59-releases-1-5-1-2-1-3.rst`) laid out the sources on main
-(`make signoff` of cf5f2c3, the 16-line and 12-line parts from d363688,
-which mends the spare-cell script; same RTL and constraints as main):
-
-| Part | Setup at slow, hold at the worst corner (ns) | `signoff` | Project checks | Idle, quarter (% of full) |
+| Part | Setup at slow, hold at fast (ns) | `signoff` | Project checks | Idle, quarter (% of full) |
 |---|---|---|---|---|
-| 16-line | +0.257, +0.081 | SIGNOFF PASS (29 checks) | all but the tie check: one tie net 101.5 um against 100 um | 8.9, 37.3 |
-| 12-line | +0.412, +0.102 | SIGNOFF FAIL: `parasitics`, one net of 25,961 without full parasitics | all but power: quarter 40.4% against 40% | 11.0, 40.4 |
-| 160 MHz grade | -0.245, +0.085 | SIGNOFF FAIL: `slack` after three ECO rounds | all passed | 8.6, 37.4 |
+| 16-line | -0.034, +0.074 | SIGNOFF FAIL: `slack`, one endpoint (`pc_ready` into the stall flop) | all passed | 8.3, 37.0 |
+| 12-line | +0.359, +0.033 | SIGNOFF PASS (29 checks) | all but power: quarter 40.2% against 40% | 10.7, 40.2 |
+| 160 MHz grade | +0.159, +0.080 | SIGNOFF PASS (29 checks) | all passed, pins equal to release 1.3's | 8.5, 37.3 |
 
-Each miss stands in `signoff/pending` with its cause. The layout pictures
-are run 59's.
+**The grade is signed off** as its release 1.3 (`REVISION` 0x0183). The
+16-line part (0x0105) and the 12-line part (0x0102) are **not signed off**:
+both misses stand in `signoff/pending` with their figures, and `make
+signoff` ends with an error for those two parts. Their signed-off layouts
+remain releases 1.4 and 1.1 of run 51 (commit e2c74d7), which lack the
+second repair of the lanes and the block tracker. `runs/signoff.csv` holds
+run 60's figures of all three parts. The layout pictures are run 60's.
+Later commits change only documents and records.
 
 The second repair mends the faults below. Each has bench tests that fail
 on the RTL before its mend and pass now, on the bench lines that sign-off
@@ -103,21 +103,25 @@ runs:
 - The block latency holds with a lane switched off one block behind
   (`lag_latency`, `lag_lead_latency`).
 
-The design review lists thirteen faults of the repair (H1 to H13): ten
-found by four readings of the RTL by a reviewer who had no part in it, and
-three found after run 58. All were mended before run 59, all but one with
-a test. The interface gives the rules that changed
+The design review lists the thirteen faults of the repair (H1 to H13), all
+mended, all but one with a test. The interface gives the rules that changed
 (Blocks and symbols, Acceptance and latency, Resynchronization, the
 `REVISION` table), among them what the framer must still offer a lane that
 is off after a compute reset.
 
-CI (`.ci/run`, fresh clone, empty HOME) on 45a9962, the sources of this
-commit: 16 passed, 0 failed, in 15 minutes 58 seconds, beside other runs:
-each part's function checks (bench 16 of 16, coverage, mutants), the
-`main_valid` proof, each part's flow through placement with its floorplan
-and early sign-off, the four-state checks and the 16-line parts' pins.
+CI (`.ci/run`, fresh clone, empty HOME) on 5da45dc: 16 passed, 0 failed,
+in 14 minutes 47 seconds, beside the sign-off run: each part's function
+checks (bench 16 of 16, coverage 100% of lines and 99.8% of branches,
+mutants 29 of 30 and 18 of 20 on the 16-line parts, 30 of 30 and 18 of 20
+on the 12-line part), the `main_valid` proof, each part's flow through
+placement with its floorplan and early sign-off, the four-state checks and
+the 16-line parts' pins.
 
 ### Targets and results, run 51
+
+This table gives the releases of run 51, which stay the signed-off layouts
+of the 16-line and 12-line parts. Run 60's figures of all three parts are
+in the Status table above and in its record.
 
 | Target (slow corner, 1.08 V, 125 C, 5% OCV) | Required | 16-line, release 1.4 | 12-line, release 1.1 | 160 MHz grade, release 1.2 |
 |---|---|---|---|---|
@@ -145,7 +149,7 @@ lines 0, 4, 8 and 12 (0, 4 and 8 on the 12-line part).
 
 `runs/runs.csv` lists every run, and each run that decided something has
 its record in `runs/`. `signoff/pending` lists the open sign-off items, one a
-row with its cause; it is empty.
+row with its cause; it holds the two misses of run 60.
 
 ### Closed
 
@@ -184,16 +188,19 @@ row with its cause; it is empty.
 
 ### Open
 
-- No layout of the sources on main is signed off (Status): the grade's
-  setup (-0.245 ns on lane 3's payload FIFO clock-gate enables, a path
-  from the tracker's `active_enable` through the lane's restart decision
-  against a gate clock 1.8 ns early), the 12-line part's one net without
-  full parasitics (cause not found), its quarter load (40.4%; the reset
-  records of the second repair and their clocks add about 0.5 mW at every
-  load against release 1.1, and clocking the records only on change saved
-  too little), and the 16-line part's tie net (101.5 um against 100 um).
-  Releases 1.4, 1.1 and 1.2 of run 51 miss the faults that the second
-  repair mends.
+- The 16-line part misses setup by 0.034 ns at slow on `pc_ready` into
+  the stall flop (run 60). The placer set the `sg13g2_nor3_2` that drives
+  the flop's `D` about 640 um from the flop beside the pin, and the ECO
+  rounds could not buffer that wire (RSZ-0075). No flow step yet places the
+  stall flop's input logic beside it.
+- The 12-line part's quarter load is 40.2% of full load against 40% (run
+  60). Gating the reorder positions by line saved nothing, `sg13g2_buf_2`
+  in the tree builder saved 0.25 mW but missed setup after routing, and
+  the open symbol on the extraction clock saved about 0.07 mW at idle.
+  The reset records of the second repair and their clocks add about
+  0.4 mW at every load against release 1.1.
+- Releases 1.4 and 1.1 of run 51, the signed-off layouts of the 140 MHz
+  parts, miss the faults that the second repair mends.
 - A lane that ran traffic before both resets and is switched on beside
   running lanes after them failed a trial bench part (`off_reset_fresh`,
   on no bench line): its bank writes from slot 2 of its first block did
@@ -203,7 +210,7 @@ row with its cause; it is empty.
   rule. Two of its cases have no bench test: a block that another lane
   took in the cycle before the reset (design review H12), and an `APPLY`
   that reaches the compute side around the reset (H13).
-- Surviving mutants in sign-off's sample (CI on 45a9962; 29 of 30 and 18
+- Surviving mutants in sign-off's sample (CI on 5da45dc; 29 of 30 and 18
   of 20 on the 16-line part and the grade, 30 of 30 and 18 of 20 on the
   12-line part): `leave_start` in the start symbol's select, argued
   equivalent in `runs/51-releases-1-4-1-1-1-2.rst`; `closing[~last_opened]`
@@ -234,9 +241,8 @@ row with its cause; it is empty.
 - `symbol_start_flag`, which kills the mutant of `skip` in the payload
   buffer's `last_consumed`, needs unused bits in the two tlast words before
   the symbols that it measures; it prints them and does not require them.
-- The 12-line part's quarter load is 39.4% of full load against 40%, as
-  the plan predicted (about 39%); its port-register skew is 0.437 ns
-  against 0.5 ns.
+- The 12-line part's port-register skew is 0.442 ns against 0.5 ns (run
+  60).
 - An `APPLY`, or a control reset, that reaches the compute side at the
   edge at which the compute domain leaves reset takes effect one cycle
   later (design review F4, stated in the interface).
@@ -259,7 +265,8 @@ row with its cause; it is empty.
 
 | Part and release | How to rebuild it |
 |---|---|
-| `dmt_encoder` 1.4, `dmt_encoder_l12` 1.1, `dmt_encoder_f160` 1.2 | `make signoff` here at commit e2c74d7 or later with the same RTL, flow and constraints (every part's flow to its repaired layout at 4 threads, views, `signoff` with `--record` and every project check), then `make check-release PART=...`, which holds each GDS to `eco/PART_release_N.gds.sha256` (`bdd834e4...c961da`, `a67d1abd...349706`, `b976650f...0b556ac`, the stream's dates zeroed) |
+| `dmt_encoder_f160` 1.3 | `make signoff` here at commit 5da45dc (the grade's flow to its repaired layout at 4 threads, views, `signoff` with `--record` and every project check), then `make check-release PART=dmt_encoder_f160`, which holds its GDS to `eco/dmt_encoder_f160_release_1_3.gds.sha256` (`bdaae02c...e267e`, the stream's dates zeroed) |
+| `dmt_encoder` 1.4, `dmt_encoder_l12` 1.1, `dmt_encoder_f160` 1.2 | Check out e2c74d7, make `build/` (its `make signoff` does not), run `make signoff` (every part's flow to its repaired layout at 4 threads, views, `signoff` with `--record` and every project check), then `make check-release PART=...`, which holds each GDS to `eco/PART_release_N.gds.sha256` (`bdd834e4...c961da`, `a67d1abd...349706`, `b976650f...0b556ac`, the stream's dates zeroed) |
 | `dmt_encoder_f160` 1.1 | `make release-f160-1.1` here: a tree of commit da68f5e in `build/release-f160-1.1`, built to its repaired GDS and held to `eco/dmt_encoder_f160_release_1_1.gds.sha256` (`218ac261...6fcc19`) |
 | `dmt_encoder_f160` 1.0 | Not rebuilt byte for byte: a build of commit 22ac7f1 gives another layout (run 44). The digest that run 41 signed off is in `eco/dmt_encoder_f160_release_1_0.gds.sha256` |
 | `dmt_encoder_l12` 1.0 | `make release-l12-1.0` here: a tree of commit 3a0edc2, held to `eco/dmt_encoder_l12_release_1_0.gds.sha256` |
