@@ -453,7 +453,7 @@ is not counted. Release 1.2
 counted a block in the cycle after its last beat was first put on the bus,
 whether or not the precoder had taken it.
 
-``REVISION`` reads 0x0000_0105 in release 1.5, and the table in `Registers
+``REVISION`` reads 0x0000_0106 in release 1.6, and the table in `Registers
 at three lanes`_ gives every part's values. Its bits come from tie cells, not
 registers, so no reset changes it.
 
@@ -676,17 +676,28 @@ Part (``ID``)              ``REVISION``  Release  Function
                                                   off at a compute reset
                                                   and the order in which
                                                   blocks close that this
-                                                  document gives
+                                                  document gives. A lane
+                                                  active after a compute
+                                                  reset may also take blocks
+                                                  as cut off from it
+16-line (0x444D_5445)      0x0000_0106   1.6      As release 1.5, with only a
+                                                  lane that is off when
+                                                  ``rst_n`` ends taking
+                                                  blocks as cut off
 12-line (0x444D_3132)      0x0000_0100   1.0      As release 1.3 of the 16-line
                                                   part
 12-line (0x444D_3132)      0x0000_0101   1.1      As release 1.4 of the 16-line
                                                   part
 12-line (0x444D_3132)      0x0000_0102   1.2      As release 1.5 of the 16-line
                                                   part
+12-line (0x444D_3132)      0x0000_0103   1.3      As release 1.6 of the 16-line
+                                                  part
 16-line, 160 MHz grade     0x0000_0180   1.0,     As release 1.3. Bit 7 set
 (0x444D_5445)                            1.1      marks the 160 MHz grade
 16-line, 160 MHz grade     0x0000_0182   1.2      As release 1.4. Bit 7 set
 (0x444D_5445)                                     marks the 160 MHz grade
 16-line, 160 MHz grade     0x0000_0183   1.3      As release 1.5. Bit 7 set
+(0x444D_5445)                                     marks the 160 MHz grade
+16-line, 160 MHz grade     0x0000_0184   1.4      As release 1.6. Bit 7 set
 (0x444D_5445)                                     marks the 160 MHz grade
 =========================  ============  =======  =============================

@@ -112,7 +112,10 @@ the one that it was inside, each block in a buffer that the tracker had
 tagged with the lane and that the lane had not begun (``block_owed``, the
 tags as they stand after the edge), and, when there is neither, a block whose
 first descriptor the lane was offered and did not take, unless it leaves at
-that block. It saturates at seven. A lane that is off after the reset and has the payload record
+that block. It saturates at seven. A lane that is active in the first cycle
+after the reset reads the block record as zero and clears it at that edge,
+because it resynchronizes on its own descriptors and payload. A lane that is
+off after the reset and has the payload record
 resynchronizes alone when it comes back. One with only the open-symbol
 record discards through the next tlast word before it seeks its block 0's
 symbol. It takes as many blocks as the

@@ -45,6 +45,7 @@ module block_tracker #(
   input  logic [LANES-1:0]     restart_found,
   input  logic [4*LANES-1:0]   restart_symbol,
   output logic [LANES-1:0]     restart_common,
+  output logic [LANES-1:0]     restart_fresh,
   output logic                 restart_go,
   output logic [3:0]           restart_target,
 
@@ -540,10 +541,13 @@ module block_tracker #(
   // Lanes of a common resynchronization: those active after reset, or those
   // that an APPLY switches on while no lane is active. The first cycle after
   // reset takes them straight from the configuration, because a reset pulse
-  // in scan test can come and go between two clock edges.
+  // in scan test can come and go between two clock edges. restart_fresh
+  // marks the first kind in that cycle, since only they clear their count of
+  // cut blocks.
   assign restart_load = fresh | restart_go | (new_apply & (lanes_of(force_lines) == '0));
   assign restart_lanes_next = restart_go ? '0 : lanes_of(lines_of(cfg_valid & cfg_enable, cfg_lane_mode, cfg_showtime));
-  assign restart_common = restart_lanes | ({LANES{fresh}} & lanes_of(force_lines));
+  assign restart_fresh = {LANES{fresh}} & lanes_of(force_lines);
+  assign restart_common = restart_lanes | restart_fresh;
   assign restart_all_found = (restart_lanes != '0) & ((restart_found | ~restart_lanes) == '1);
 
   // Pick the latest restart symbol. A symbol 1 to 7 ahead of another counts

@@ -55,6 +55,7 @@
   logic [LANES-1:0]     restart_found;
   logic [4*LANES-1:0]   restart_symbol;
   logic [LANES-1:0]     restart_common;
+  logic [LANES-1:0]     restart_fresh;
   logic                 restart_go;
   logic [3:0]           restart_target;
 
@@ -170,6 +171,7 @@
       .tlast_allow        (tlast_allow),
       .block_owed         (block_owed[2*k +: 2]),
       .restart_common     (restart_common[k]),
+      .restart_fresh      (restart_fresh[k]),
       .restart_go         (restart_go),
       .restart_target     (restart_target),
       .restart_found      (restart_found[k]),
@@ -248,6 +250,7 @@
     .restart_found      (restart_found),
     .restart_symbol     (restart_symbol),
     .restart_common     (restart_common),
+    .restart_fresh      (restart_fresh),
     .restart_go         (restart_go),
     .restart_target     (restart_target),
     .lane_live          (lane_live),

@@ -39,6 +39,7 @@ module encoder_lane #(
 
   // common resynchronization with the other lanes
   input  logic        restart_common,
+  input  logic        restart_fresh,
   input  logic        restart_go,
   input  logic [3:0]  restart_target,
   output logic        restart_found,
@@ -97,6 +98,7 @@ module encoder_lane #(
   logic             cut_lost_clk;
   logic [2:0]       block_kept;
   logic [2:0]       block_lost;
+  logic [2:0]       lost_count;
   logic [2:0]       lost_last;
   logic [1:0]       owed_held;
   logic [1:0]       owed_taken;
@@ -314,7 +316,7 @@ module encoder_lane #(
   // Entry of a taken descriptor: {more cut blocks, tdata, tuser, tlast, first,
   // buffer, count ok, lines, restart symbol}
   assign input_verdict = decided & offer_match;
-  assign input_more_lost = block_lost[2:1] != 2'd0;
+  assign input_more_lost = lost_count[2:1] != 2'd0;
   assign input_entry = {input_more_lost, desc_tdata, desc_tuser, desc_tlast, ~in_block, in_block ? block_buffer : next_buffer,
                         count_ok, input_lines, input_verdict};
 
@@ -520,16 +522,16 @@ module encoder_lane #(
 
   // Count each outcome of this edge's descriptor handshake from registers,
   // and let the handshake only choose, since it arrives late from the port
-  assign lost_last = block_lost - {2'd0, block_lost != 3'd0};
+  assign lost_last = lost_count - {2'd0, lost_count != 3'd0};
   assign owed_held[0] = block_owed[0] & ~(take_start & ~take_buffer) & ~(leave_start & ~next_buffer);
   assign owed_held[1] = block_owed[1] & ~(take_start & take_buffer) & ~(leave_start & next_buffer);
   assign owed_taken[0] = owed_held[0] & ~(first_report & ~next_buffer);
   assign owed_taken[1] = owed_held[1] & ~(first_report & next_buffer);
-  assign offer_cut = ~idle & ~in_block & (owed_held == 2'd0) & (block_lost == 3'd0);
-  assign cut_none = cut_count(in_block & (block_lost == 3'd0), block_lost, owed_held, 1'b0);
-  assign cut_offer = cut_count(in_block & (block_lost == 3'd0), block_lost, owed_held, offer_cut);
+  assign offer_cut = ~idle & ~in_block & (owed_held == 2'd0) & (lost_count == 3'd0);
+  assign cut_none = cut_count(in_block & (lost_count == 3'd0), lost_count, owed_held, 1'b0);
+  assign cut_offer = cut_count(in_block & (lost_count == 3'd0), lost_count, owed_held, offer_cut);
   assign cut_last = cut_count(1'b0, lost_last, owed_taken, 1'b0);
-  assign cut_more = cut_count(block_lost == 3'd0, block_lost, owed_taken, 1'b0);
+  assign cut_more = cut_count(lost_count == 3'd0, lost_count, owed_taken, 1'b0);
 
   always_comb begin
     if (!desc_tvalid) begin
@@ -555,10 +557,15 @@ module encoder_lane #(
 
   clock_gate u_cut_lost_gate (
     .clk       (clk),
-    .enable    (~rst_n | (desc_fire & desc_tlast)),
+    .enable    (~rst_n | (desc_fire & desc_tlast) | restart_fresh),
     .scan_en   (scan_en),
     .gated_clk (cut_lost_clk)
   );
+
+  // Only a lane that is off when rst_n ends takes blocks as cut off. One
+  // that is active then resynchronizes on its own descriptors, so its count
+  // reads zero from the first cycle after reset and is cleared at that edge.
+  assign lost_count = restart_fresh ? 3'd0 : block_lost;
 
   always_ff @(posedge cut_lost_clk) begin
     if (!rst_n) begin
@@ -584,7 +591,7 @@ module encoder_lane #(
       tlast_taken <= 1'b0;
     end else begin
       in_block <= ~desc_tlast;
-      tlast_taken <= tlast_taken | (desc_tlast & (block_lost[2:1] == 2'd0));
+      tlast_taken <= tlast_taken | (desc_tlast & (lost_count[2:1] == 2'd0));
       block_count <= desc_tlast ? 7'd0 : count_after_fire;
       if (!in_block) begin
         block_buffer <= next_buffer;
@@ -686,7 +693,7 @@ module encoder_lane #(
   // descriptor, and once when the lane goes idle
   clock_gate u_sync_gate (
     .clk       (clk),
-    .enable    ((main_valid & (main_first | main_tlast)) | (idle & (synced | block_synced | (~boundary_known & (block_lost == 3'd0))))),
+    .enable    ((main_valid & (main_first | main_tlast)) | (idle & (synced | block_synced | (~boundary_known & (lost_count == 3'd0))))),
     .scan_en   (scan_en),
     .gated_clk (sync_clk)
   );
@@ -701,7 +708,7 @@ module encoder_lane #(
     end else if (idle) begin
       synced <= 1'b0;
       block_synced <= 1'b0;
-      boundary_known <= block_lost == 3'd0;
+      boundary_known <= lost_count == 3'd0;
     end else if (advance) begin
       if (main_first) begin
         synced <= first_synced;
