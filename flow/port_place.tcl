@@ -66,6 +66,52 @@ foreach inst [$block getInsts] {
 if {[llength $stall] != 1} {
   error "port_place: found [llength $stall] stall registers, expected one"
 }
+
+# Return the combinational cells that a net reaches within a few levels,
+# forward through their outputs or backward through their inputs.
+proc logic_cone {net direction levels} {
+  set found [dict create]
+  set nets [list $net]
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [dict exists $found $inst]} {
+          continue
+        }
+        if {($direction eq "forward") == [$iterm isOutputSignal]} {
+          continue
+        }
+        dict set found $inst 1
+        foreach pin [$inst getITerms] {
+          if {($direction eq "forward") == [$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getSigType] eq "SIGNAL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $found]
+}
+
+# The gates between pc_ready and the stall register's D join it beside the
+# pin. Their other inputs come from registers with a whole cycle, so the
+# placer's wire is better spent there than after pc_ready's late arrival.
+set ready_net [[$block findBTerm pc_ready] getNet]
+set d_net [[lindex $stall 0] findITerm D]
+set d_net [$d_net getNet]
+set ready_cone [logic_cone $ready_net forward 8]
+set stall_gates {}
+foreach inst [logic_cone $d_net backward 8] {
+  if {$inst in $ready_cone} {
+    lappend stall_gates $inst
+  }
+}
+if {![llength $stall_gates]} {
+  error "port_place: no gate found between pc_ready and the stall register"
+}
 lassign [pin_centre [$block findBTerm pc_ready]] pin_x pin_y
-place_run $stall $pin_x $pin_y PLACED
-puts [format "Output register: %d flops set down beside their pins, farthest %.1f um from the east edge; stall register beside pc_ready" $placed $farthest]
+place_run [concat $stall $stall_gates] $pin_x $pin_y PLACED
+puts [format "Output register: %d flops set down beside their pins, farthest %.1f um from the east edge; stall register and %d gates from pc_ready beside pc_ready" $placed $farthest [llength $stall_gates]]
