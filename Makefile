@@ -343,42 +343,49 @@ signoff-parts: $(addprefix signoff-,$(PARTS))
 $(addprefix signoff-,$(PARTS)): signoff-%:
 	mkdir -p $(CURDIR)/build
 	$(MAKE) --no-print-directory -j 1 signoff-part PART=$* NUM_CORES=$(PART_CORES) > $(CURDIR)/build/signoff-$*.log 2>&1 \
-	  && echo "signoff: $* passed (build/signoff-$*.log)" \
-	  || { tail -40 $(CURDIR)/build/signoff-$*.log; echo "signoff: $* FAILED (build/signoff-$*.log)"; exit 1; }
+	  && echo "signoff: $* signed off, SIGNOFF PASS and every project check passed (build/signoff-$*.log)" \
+	  || { grep "^signoff-verdict:\|^signoff-part:" $(CURDIR)/build/signoff-$*.log || tail -40 $(CURDIR)/build/signoff-$*.log; \
+	       echo "signoff: $* NOT signed off (build/signoff-$*.log)"; exit 1; }
 
+# A part passes only when every step below passes, and the steps that
+# failed are listed at the end.
 signoff-part:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
-	status=0; \
-	$(MAKE) --no-print-directory VARIANT=eco signoff-checks || status=1; \
-	if [ "$(PART)" != dmt_encoder_l12 ]; then $(MAKE) --no-print-directory check-pins || status=1; fi; \
-	exit $$status
+	failed=""; \
+	$(MAKE) --no-print-directory VARIANT=eco signoff-checks || failed="$$failed signoff-checks"; \
+	if [ "$(PART)" != dmt_encoder_l12 ]; then $(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff-part: $(PART) open items:$$failed"; exit 1; fi; \
+	echo "signoff-part: $(PART) every step passed"
 
-# Every step runs, and any failure fails the target at the end. The run's
-# main figures are written to runs/signoff.csv, to be committed with the
-# run's record.
+# Every step runs, and the steps that failed are listed at the end. The
+# sign-off command exits 0 for SIGNOFF OPEN too, so its verdict is read from
+# its report. The run's main figures are written to runs/signoff.csv, to be
+# committed with the run's record.
 signoff-checks:
 	$(MAKE) --no-print-directory views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	PLACED_ODB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
-	MODEL_KAT_BUILD=$(CURDIR)/build/model/$(PART) scripts/run_model_kat.sh || status=1; \
-	scripts/scan_flush.sh $(RESULTS)/6_final.odb build/verif/scan_flush/$(PART) || status=1; \
-	scripts/xcheck.sh $(RESULTS)/6_final.v build/xcheck/$(PART) || status=1; \
-	DESIGN=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/gating_share.tcl || status=1; \
-	$(MAKE) --no-print-directory check-ties || status=1; \
-	DESIGN_JSON=$(DESIGN_JSON) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) scripts/power_loads.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef build/verif/power_loads/$(PART) || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory check-chip-feed || status=1; \
-	DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/cell_breakdown.tcl > $(REPORTS)/cell_breakdown.txt 2>&1 || status=1; \
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff-exit"; \
+	scripts/signoff_verdict.py $(SIGNOFF_OUT)/report.json || failed="$$failed signoff-verdict"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	PLACED_ODB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
+	MODEL_KAT_BUILD=$(CURDIR)/build/model/$(PART) scripts/run_model_kat.sh || failed="$$failed model-kat"; \
+	scripts/scan_flush.sh $(RESULTS)/6_final.odb build/verif/scan_flush/$(PART) || failed="$$failed scan-flush"; \
+	scripts/xcheck.sh $(RESULTS)/6_final.v build/xcheck/$(PART) || failed="$$failed xcheck"; \
+	DESIGN=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/gating_share.tcl || failed="$$failed gating-share"; \
+	$(MAKE) --no-print-directory check-ties || failed="$$failed check-ties"; \
+	DESIGN_JSON=$(DESIGN_JSON) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) scripts/power_loads.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef build/verif/power_loads/$(PART) || failed="$$failed power-loads"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	$(MAKE) --no-print-directory check-chip-feed || failed="$$failed check-chip-feed"; \
+	DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/cell_breakdown.tcl > $(REPORTS)/cell_breakdown.txt 2>&1 || failed="$$failed cell-breakdown"; \
 	grep "^cell_breakdown:\|^CELL BREAKDOWN" $(REPORTS)/cell_breakdown.txt; \
-	$(MAKE) --no-print-directory unit-image || status=1; \
-	$(MAKE) --no-print-directory path-classes || status=1; \
-	$(MAKE) --no-print-directory reset-clear-timing || status=1; \
-	scripts/gds_digest.py $(RESULTS)/6_final.gds | tee $(REPORTS)/gds_digest.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory unit-image || failed="$$failed unit-image"; \
+	$(MAKE) --no-print-directory path-classes || failed="$$failed path-classes"; \
+	$(MAKE) --no-print-directory reset-clear-timing || failed="$$failed reset-clear-timing"; \
+	scripts/gds_digest.py $(RESULTS)/6_final.gds | tee $(REPORTS)/gds_digest.txt; test $${PIPESTATUS[0]} -eq 0 || failed="$$failed gds-digest"; \
+	if [ -n "$$failed" ]; then echo "signoff-part: $(PART) failed:$$failed"; exit 1; fi; \
+	echo "signoff-part: $(PART) SIGNOFF PASS and every project check passed"
 
 # Hold every tie net of the final database to the flow's bounds, since
 # lock-up latches join tie nets after the tree.
