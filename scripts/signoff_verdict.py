@@ -22,9 +22,9 @@ def main(path):
         return 0
     print(f"signoff-verdict: FAIL {name} SIGNOFF {verdict}, not signed off")
     for check, result in sorted(report.get("checks", {}).items()):
-        if result.get("status") in ("pass", "na"):
+        if result.get("status") in ("pass", "n/a"):
             continue
-        items = [item for item in result.get("items", []) if item.get("status") not in ("pass", "na")]
+        items = [item for item in result.get("items", []) if item.get("status") not in ("pass", "n/a")]
         print(f"signoff-verdict:   {check} {result.get('status')}")
         for item in items[:5]:
             print(f"signoff-verdict:     {item.get('name')}: {item.get('text')}")
