@@ -692,7 +692,9 @@ concrete cases run in short simulations, twice: the first reading found
 H1 and H2, and a second reading of the mended RTL found H3 to H5. All were
 mended before run 58. After that run three more faults of the repair came
 to light (H6 to H8). Their mend was read twice in the same way, and the
-readings found H9 to H13, all mended before run 59.
+readings found H9 to H13, all mended before run 59. H14 was found in
+a directed simulation of lanes active across a compute reset and mended
+before run 61.
 
 .. list-table::
    :header-rows: 1
@@ -832,3 +834,15 @@ readings found H9 to H13, all mended before run 59.
        adoption included, and the interface states that an ``APPLY`` after
        that edge changes none of the counted blocks.
      - no bench test: the bench cannot place an ``APPLY`` at that edge
+   * - H14
+     - Lanes that are active after a compute reset also read the count of
+       cut blocks. With another lane inside the next block at the reset,
+       they took that block 0 as cut off and restarted one symbol late, so
+       the symbol was lost on every line; with that lane also active, a
+       lane that had reached its own restart symbol went on before every
+       lane had found its own.
+     - high
+     - Only a lane that is off when ``rst_n`` ends takes blocks as cut off.
+       A lane active in the first cycle after reset reads its count as zero
+       and clears it (releases 1.6, 1.3 and 1.4).
+     - ``active_reset_cut``, ``active_reset_hold``

@@ -27,6 +27,7 @@ module main_valid_reset_miter (
   input  logic [1:0]  tlast_allow,
   input  logic [1:0]  block_owed,
   input  logic        restart_common,
+  input  logic        restart_fresh,
   input  logic        restart_go,
   input  logic [3:0]  restart_target
 );
