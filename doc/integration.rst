@@ -8,10 +8,12 @@ ends in vertical TopMetal1 straps that are its supply pins, and TopMetal2 is
 left to you. What the ports do is specified in Chertan-DMTE interface,
 and the structure behind them in Chertan-DMTE specification.
 
+The current releases are 1.6 of the 16-line part, 1.3 of the 12-line part
+and 1.4 of the grade, all built by run 62, and you integrate their views.
 The figures below were measured on the repaired layout (flow variant
-``eco``) of the part's current release, from which the views were written:
-release 1.4 of the 16-line part, built by run 51, unless a figure names
-another run or release.
+``eco``) of release 1.4 of the 16-line part, built by run 51, unless a
+figure names another run or release. Release 1.6 has release 1.4's outline,
+pins and IR feed points.
 
 Pins
 ----
@@ -433,8 +435,8 @@ The 12-line part
 ``dmt_encoder_l12`` is delivered the same way as a hard block of 1,464.96 x
 986.58 um with four SRAM macros inside. Everything above holds for it
 except what this section gives. Its figures are those of its release 1.1
-(run 51), whose outline and pins are release 1.0's, unless a figure names
-another run.
+(run 51), unless a figure names another run. Release 1.1 and the current
+release 1.3 (run 62) keep release 1.0's outline and pins.
 
 Pins of the 12-line part
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,11 +544,11 @@ PART=dmt_encoder_f160 VARIANT=eco``: ``dmt_encoder_f160.gds``, ``.lef``,
 ``dmt_encoder``), the shift models ``_shift_slow.lib`` and
 ``_shift_fast.lib``, and the SPEF at both corners.
 
-Software tells the grades apart by ``REVISION``: 0x0000_0182 on the grade's
-release 1.2 and 0x0000_0104 on the 16-line part's release 1.4, with the same
-``ID``. The grade's function is release 1.4's (Chertan-DMTE interface,
-``REVISION``). Releases 1.0 and 1.1 of the grade read 0x0000_0180 and have
-release 1.3's function.
+Software tells the grades apart by ``REVISION``: 0x0000_0184 on the grade's
+release 1.4 and 0x0000_0106 on the 16-line part's release 1.6, with the same
+``ID``. The grade's function is release 1.6's. The interface's ``REVISION``
+table gives the values and functions of the earlier releases (Chertan-DMTE
+interface, ``REVISION``).
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~

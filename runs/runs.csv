@@ -60,3 +60,9 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 60-release-1-5,2026-12-23,5da45dc,make signoff (16-line part; SIGNOFF FAIL slack -0.034 ns at u_port.stall; every project check passed),-0.034,,0.074,0,0,598643,34798
 60-l12-release-1-2,2026-12-23,5da45dc,make signoff (12-line part; SIGNOFF PASS 29; quarter load 40.2% against 40%),0.358,0.000,0.033,0,0,,25978
 60-f160-release-1-3,2026-12-23,5da45dc,make signoff (160 MHz grade; SIGNOFF PASS 29; every project check and the pin comparison passed; release 1.3),0.159,0.000,0.079,0,0,,35940
+61-release-1-6,2026-12-23,91b8400 (testbench of d6977d4 from the 16-line part's sign-off on),make signoff (16-line part; SIGNOFF FAIL: nothing under its pending slack row; every project check passed),0.388,0.000,0.094,0,0,599100,34867
+61-l12-release-1-3,2026-12-23,91b8400,make signoff (12-line part; SIGNOFF PASS 29 with the bench lines of 91b8400; quarter load 39.5%; every project check passed),0.449,0.000,0.074,0,0,456585,25914
+61-f160-release-1-4,2026-12-23,91b8400 (testbench of d6977d4),make signoff (160 MHz grade; SIGNOFF PASS 29; every project check and the pin comparison passed),0.239,0.000,0.101,0,0,613804,35888
+62-release-1-6,2026-12-23,b318256,make signoff (16-line part; SIGNOFF PASS 29; every project check and the pin comparison passed; release 1.6),0.388,0.000,0.094,0,0,599100,34867
+62-l12-release-1-3,2026-12-23,b318256,make signoff (12-line part; SIGNOFF PASS 29; every project check passed; quarter load 39.5%; release 1.3),0.449,0.000,0.074,0,0,456585,25914
+62-f160-release-1-4,2026-12-23,b318256,make signoff (160 MHz grade; SIGNOFF PASS 29; every project check and the pin comparison passed; release 1.4),0.239,0.000,0.101,0,0,613804,35888

@@ -21,8 +21,8 @@ are in `flow/parts/`.
 
 ![16-line part, cells by unit](doc/images/layout.png)
 
-The picture is run 60's layout of the 16-line part (not signed off, see
-Status) with every cell coloured by unit, drawn by `make unit-image VARIANT=eco`. The
+The picture is run 62's layout of the 16-line part, its release 1.6, with
+every cell coloured by unit, drawn by `make unit-image VARIANT=eco`. The
 five SRAM macros (dark grey) stand in a column at 0.3 of the width, lanes 0
 to 3 (blue, cyan, green, olive) lie to the west and in the channels, the
 read side (red) to the east, and the order table (purple) and the control
@@ -45,6 +45,13 @@ registers (orange) in the north band; the spare clusters are drawn black.
 | `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.1 | da68f5e | 48 | Release 1.0's RTL and settings, laid out by a flow whose builds repeat byte for byte |
 | `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.2 | e2c74d7 | 51 | Release 1.4's function at 6.25 ns, `REVISION` 0x0182, release 1.3's outline and pins |
 | `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.3 | 5da45dc | 60 | The second repair of the lanes and the block tracker at 6.25 ns, `REVISION` 0x0183, release 1.3's outline and pins |
+| `dmt_encoder` | 140 MHz | 1.6 | b318256 | 62 | The second repair, and only a lane that is off when `rst_n` ends takes blocks as cut off, `REVISION` 0x0106; release 1.3's outline and pins |
+| `dmt_encoder_l12` | 140 MHz | 1.3 | b318256 | 62 | Release 1.6's function, `REVISION` 0x0103, release 1.0's outline |
+| `dmt_encoder` (built as `dmt_encoder_f160`) | 160 MHz | 1.4 | b318256 | 62 | Release 1.6's function at 6.25 ns, `REVISION` 0x0184, release 1.3's outline and pins |
+
+Releases 1.5 of the 16-line part (0x0105) and 1.2 of the 12-line part
+(0x0102) were laid out but never signed off. They and the grade's release
+1.3 carry the fault that release 1.6 mends (design review H14).
 
 `doc/interface.rst` lists which `REVISION` values carry which function on
 each part.
@@ -66,23 +73,40 @@ open (below).
 
 ## Status
 
-`make signoff` of commit 5da45dc (run 60, `runs/60-releases-1-5-1-2-1-3.rst`),
-from a clean clone with no `build/` folder, gives:
+**Every part is signed off.** `make signoff` of commit b318256 (run 62,
+`runs/62-releases-1-6-1-3-1-4.rst`), from a clean clone with no `build/`
+folder, ended with every part passed:
 
-| Part | Setup at slow, hold at fast (ns) | `signoff` | Project checks | Idle, quarter (% of full) |
-|---|---|---|---|---|
-| 16-line | -0.034, +0.074 | SIGNOFF FAIL: `slack`, one endpoint (`pc_ready` into the stall flop) | all passed | 8.3, 37.0 |
-| 12-line | +0.359, +0.033 | SIGNOFF PASS (29 checks) | all but power: quarter 40.2% against 40% | 10.7, 40.2 |
-| 160 MHz grade | +0.159, +0.080 | SIGNOFF PASS (29 checks) | all passed, pins equal to release 1.3's | 8.5, 37.3 |
+| Part | Release, `REVISION` | Setup at slow, hold at fast (ns) | `signoff` | Project checks | Idle, quarter (% of full) |
+|---|---|---|---|---|---|
+| 16-line | 1.6, 0x0106 | +0.388, +0.094 | SIGNOFF PASS (29 checks) | all passed, pins equal to release 1.3's | 8.4, 37.0 |
+| 12-line | 1.3, 0x0103 | +0.449, +0.074 | SIGNOFF PASS (29 checks) | all passed | 10.3, 39.5 |
+| 160 MHz grade | 1.4, 0x0184 | +0.239, +0.101 | SIGNOFF PASS (29 checks) | all passed, pins equal to release 1.3's | 8.3, 37.2 |
 
-**The grade is signed off** as its release 1.3 (`REVISION` 0x0183). The
-16-line part (0x0105) and the 12-line part (0x0102) are **not signed off**:
-both misses stand in `signoff/pending` with their figures, and `make
-signoff` ends with an error for those two parts. Their signed-off layouts
-remain releases 1.4 and 1.1 of run 51 (commit e2c74d7), which lack the
-second repair of the lanes and the block tracker. `runs/signoff.csv` holds
-run 60's figures of all three parts. The layout pictures are run 60's.
-Later commits change only documents and records.
+`make signoff` reports a part as signed off only when the report's verdict
+is SIGNOFF PASS and every project check has passed, and lists the failed
+steps of any other part. `signoff/pending` is empty. Run 61, `make signoff`
+of 91b8400, gave the same three GDS digests, and `make check-release`
+matches each part's layout to its recorded digest. The layout pictures and
+`runs/signoff.csv` are run 62's.
+
+Release 1.6 mends a fault of the second repair (design review H14): lanes
+that were active after a compute reset also took blocks as cut off from
+them, so with another lane inside the next block at the reset they
+restarted one symbol late and that symbol was lost on every line
+(`active_reset_cut`), or a lane that had reached its own restart symbol
+went on before every lane had found its own (`active_reset_hold`). Both
+tests fail on the RTL before the mend on all three parts. The gates
+between `pc_ready` and the stall register are set down beside it after
+global placement, and the 16-line part's `pc_ready` path routes at
++0.439 ns at slow.
+
+Two bench tests came after run 62 (927addb, testbench and bench lines
+only): `off_reset_lag_take_lane0` and `off_reset_offered_lane1`, which kill
+two mutants that the changed RTL's sample left alive. The sign-off run at
+b318256 did not have them. CI on 927addb runs them, and `make
+signoff-checks` of 927addb on run 62's layouts is recorded in the run's
+record.
 
 The second repair mends the faults below. Each has bench tests that fail
 on the RTL before its mend and pass now, on the bench lines that sign-off
@@ -103,44 +127,40 @@ runs:
 - The block latency holds with a lane switched off one block behind
   (`lag_latency`, `lag_lead_latency`).
 
-The design review lists the thirteen faults of the repair (H1 to H13), all
+The design review lists the fourteen faults of the repair (H1 to H14), all
 mended, all but one with a test. The interface gives the rules that changed
 (Blocks and symbols, Acceptance and latency, Resynchronization, the
 `REVISION` table), among them what the framer must still offer a lane that
 is off after a compute reset.
 
-CI (`.ci/run`, fresh clone, empty HOME) on 5da45dc: 16 passed, 0 failed,
-in 14 minutes 47 seconds, beside the sign-off run: each part's function
+CI (`.ci/run`, fresh clone, empty HOME) on 927addb: 16 passed, 0 failed,
+in 19 minutes 6 seconds, beside the sign-off checks: each part's function
 checks (bench 16 of 16, coverage 100% of lines and 99.8% of branches,
 mutants 29 of 30 and 18 of 20 on the 16-line parts, 30 of 30 and 18 of 20
 on the 12-line part), the `main_valid` proof, each part's flow through
 placement with its floorplan and early sign-off, the four-state checks and
 the 16-line parts' pins.
 
-### Targets and results, run 51
+### Targets and results, run 62
 
-This table gives the releases of run 51, which stay the signed-off layouts
-of the 16-line and 12-line parts. Run 60's figures of all three parts are
-in the Status table above and in its record.
-
-| Target (slow corner, 1.08 V, 125 C, 5% OCV) | Required | 16-line, release 1.4 | 12-line, release 1.1 | 160 MHz grade, release 1.2 |
+| Target (slow corner, 1.08 V, 125 C, 5% OCV) | Required | 16-line, release 1.6 | 12-line, release 1.3 | 160 MHz grade, release 1.4 |
 |---|---|---|---|---|
-| Compute clock, setup | 140 MHz (160 MHz for the grade), WNS >= 0 | +0.230 ns (+1.131 typical, +1.532 fast) | +0.349 ns (+1.131 typical, +1.533 fast) | +0.098 ns (+0.956 typical, +1.293 fast) |
-| Hold, both modes | >= 0 at slow, typical and fast | +0.059 slow, +0.066 typical, +0.093 fast | +0.150 slow, +0.115 typical, +0.028 fast | +0.161 slow, +0.092 typical, +0.052 fast; shift +0.050 fast |
-| Clock slew, port-register skew | 150 ps, 0.5 ns | 94.8 ps; 0.355 ns | 97.8 ps; 0.437 ns | 108.9 ps; 0.310 ns |
-| Reset clears (judged groups, `make reset-clear-timing`) | >= 0 at slow and fast | worst +0.271 ns (fast hold, compute reset in its own domain) | worst +0.357 ns | worst +0.288 ns |
+| Compute clock, setup | 140 MHz (160 MHz for the grade), WNS >= 0 | +0.388 ns (+1.144 typical, +1.535 fast) | +0.449 ns (+1.153 typical, +1.544 fast) | +0.239 ns (+0.905 typical, +1.266 fast) |
+| Hold, both modes | >= 0 at slow, typical and fast | +0.194 slow, +0.129 typical, +0.094 fast; shift +0.094 fast | +0.198 slow, +0.141 typical, +0.074 fast; shift +0.074 fast | +0.181 slow, +0.129 typical, +0.101 fast; shift +0.101 fast |
+| Clock slew, port-register skew | 150 ps, 0.5 ns | 103.0 ps; 0.419 ns | 102.9 ps; 0.420 ns | 98.3 ps; 0.307 ns |
+| Reset clears (judged groups, `make reset-clear-timing`) | >= 0 at slow and fast | worst +0.269 ns (fast hold, control reset in its own domain) | worst +0.530 ns | worst +0.297 ns |
 | Throughput | >= 445.312 M line-tones/s (333.984 on the 12-line part) | 539.8 | 404.9 | 616.9 |
 | Lane latency, block latency | <= 9 cycles | 7, 8 | 7, 8 | 7, 8 |
-| Idle standard-cell power | <= 15% of full load | 7.8% (3.11 of 40.13 mW, typical corner) | 9.7% (2.87 of 29.60 mW) | 7.8% (3.62 of 46.54 mW) |
-| Quarter-load standard-cell power, one line a lane | <= 40% of full load | 36.5% (14.66 mW) | 39.4% (11.66 mW) | 36.8% (17.11 mW) |
-| Flops behind clock gates | >= 90% | 97.3% (4,696 of 4,828, spares included) | 97.1% (3,655 of 3,765) | 97.3% (4,708 of 4,840) |
+| Idle standard-cell power | <= 15% of full load | 8.4% (3.448 of 41.055 mW, typical corner) | 10.3% (3.104 of 30.091 mW) | 8.3% (3.958 of 47.560 mW) |
+| Quarter-load standard-cell power, one line a lane | <= 40% of full load | 37.0% (15.199 mW) | 39.5% (11.883 mW) | 37.2% (17.680 mW) |
+| Flops behind clock gates | >= 90% | 96.8% (4,780 of 4,936, spares included) | 96.6% (3,718 of 3,847) | 96.8% (4,790 of 4,946) |
 | Outline | 1.5:1, long edges N/S; die at most 1,823,454 um2 (1,445,301 on the 12-line part) | 1,646.4 x 1,107.54 um, release 1.3's; all 672 pin shapes equal | 1,464.96 x 986.58 um, release 1.0's | release 1.3's; all 672 pin shapes equal |
 | Signal layers | Metal1 to Metal5, TopMetal2 unused | met | met | met |
-| Static IR drop | <= 0.5% per rail for the block, fed at the chip's TopMetal2 crossings | 0.062% (0.740 mV) | 0.066% (0.793 mV) | 0.089% (1.069 mV) |
-| Placed cells | about 32,000 (25,000, 33,000), estimates | 33,333, 778 of them spare cells | 24,835, 580 spare | 34,160, 911 spare |
+| Static IR drop | <= 0.5% per rail for the block, fed at the chip's TopMetal2 crossings | 0.055% (0.665 mV) | 0.057% (0.687 mV) | 0.080% (0.961 mV) |
+| Placed cells | about 32,000 (25,000, 33,000), estimates | 34,867, 777 of them spare cells | 25,914, 580 spare | 35,888, 888 spare |
 | DRC, LVS | clean | 0 DRC violations, LVS clean | 0, clean | 0, clean |
-| Coverage (CI on 0581bbd, with the last tests) | 90% lines and branches | 100% lines, 100% branches | 100%, 100% | 100%, 100% |
-| Mutants (CI on 0581bbd) | 85% of all, 70% in control | 29 of 30 (96.7%), 19 of 20 (95%) | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Coverage (CI on 927addb) | 90% lines and branches | 100% lines, 99.8% branches | 100%, 99.8% | 100%, 99.8% |
+| Mutants (CI on 927addb) | 85% of all, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%) | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 
 Power is at the typical corner, from the bench's activity on the routed
 netlist; the SRAMs' share (31.3 mW of the 16-line part's full load) rests
@@ -149,10 +169,16 @@ lines 0, 4, 8 and 12 (0, 4 and 8 on the 12-line part).
 
 `runs/runs.csv` lists every run, and each run that decided something has
 its record in `runs/`. `signoff/pending` lists the open sign-off items, one a
-row with its cause; it holds the two misses of run 60.
+row with its cause; it has none.
 
 ### Closed
 
+- Every part signed off from one `make signoff` of b318256 (run 62), with
+  every target met, and `make signoff` reports a part as passed only on
+  SIGNOFF PASS with every project check passed
+  (`scripts/signoff_verdict.py`).
+- Lanes active after a compute reset no longer take blocks as cut off
+  (design review H14, `active_reset_cut`, `active_reset_hold`).
 - The six faults of the lanes and the block tracker, and the three that
   the review of the repair found, each with its test (above and in
   `doc/design_review.rst`, F1 to F3). Every part's bench passes its 16
@@ -177,7 +203,9 @@ row with its cause; it holds the two misses of run 60.
   prove-main-valid`, on the repaired lane and tracker, and the proof fails
   as it must on `main_valid` stuck at 1 (CI). The step from the lane and
   the tracker to the whole top is an argument, not a machine check.
-- The three releases repeat: run 53 built them again from one commit and
+- The three releases of run 62 repeat: run 61 (91b8400, the same flow
+  inputs) gave the same three GDS digests.
+- The three releases of run 51 repeat: run 53 built them again from one commit and
   every GDS digest equals run 51's (`make check-release`). The releases
   before stay rebuildable from their commits: 1.2, 1.3, the 12-line part's
   1.0 and the grade's 1.1 (`make release-...`, below); not rebuilt this
@@ -188,19 +216,6 @@ row with its cause; it holds the two misses of run 60.
 
 ### Open
 
-- The 16-line part misses setup by 0.034 ns at slow on `pc_ready` into
-  the stall flop (run 60). The placer set the `sg13g2_nor3_2` that drives
-  the flop's `D` about 640 um from the flop beside the pin, and the ECO
-  rounds could not buffer that wire (RSZ-0075). No flow step yet places the
-  stall flop's input logic beside it.
-- The 12-line part's quarter load is 40.2% of full load against 40% (run
-  60). Gating the reorder positions by line saved nothing, `sg13g2_buf_2`
-  in the tree builder saved 0.25 mW but missed setup after routing, and
-  the open symbol on the extraction clock saved about 0.07 mW at idle.
-  The reset records of the second repair and their clocks add about
-  0.4 mW at every load against release 1.1.
-- Releases 1.4 and 1.1 of run 51, the signed-off layouts of the 140 MHz
-  parts, miss the faults that the second repair mends.
 - A lane that ran traffic before both resets and is switched on beside
   running lanes after them failed a trial bench part (`off_reset_fresh`,
   on no bench line): its bank writes from slot 2 of its first block did
@@ -210,25 +225,35 @@ row with its cause; it holds the two misses of run 60.
   rule. Two of its cases have no bench test: a block that another lane
   took in the cycle before the reset (design review H12), and an `APPLY`
   that reaches the compute side around the reset (H13).
-- Surviving mutants in sign-off's sample (CI on 5da45dc; 29 of 30 and 18
+- Surviving mutants in sign-off's sample (CI on 927addb; 29 of 30 and 18
   of 20 on the 16-line part and the grade, 30 of 30 and 18 of 20 on the
   12-line part): `leave_start` in the start symbol's select, argued
   equivalent in `runs/51-releases-1-4-1-1-1-2.rst`; `closing[~last_opened]`
   stuck at 0 in the close grant, with neither a test nor a written
   argument; and `main_valid` without its reset, proved by `make
-  prove-main-valid`. The sample of d363688 also left the constant of
-  `symbol_open` after a restart and `owed_held[0]` in the cut-block count;
-  `off_reset_fresh_takeover` and `off_reset_lag_take` kill both on
-  45a9962. The mirror of `owed_held[0]`, for buffer 1, has no test of its
-  own.
+  prove-main-valid`.
+- The bench draws each lane's random stream over all the tests of a bench
+  line, so a test appended to a line changes the streams of the tests
+  before it on lanes 1 and up. On the 12-line part, both tests of 927addb
+  on one line made `off_reset_lag_take` fail its own check; they stand on
+  two lines where every test passes on all three parts. What a test
+  exercises therefore depends on its line.
+- An `APPLY` with a `T` that no block carries, written in the middle of a
+  block, was once seen adopted at once on the RTL before release 1.6's
+  mend, after `active_reset_hold` had failed there. The committed test
+  writes its `APPLY` later, so no test covers a mid-block write of that
+  kind on the mended RTL.
+- Release 1.6's sign-off run (b318256) ran the bench without the two tests
+  of 927addb; they pass in CI on 927addb and in `make signoff-checks` of
+  927addb on run 62's layouts (run record).
 - The lane latency does not hold at the first block 0 after a wrong block
   or symbol number where a lane discards stale payload words one a cycle
   (interface, Acceptance and latency); the bench leaves that block untimed.
 - The compute reset's clears reach the order table's SRAM later than one
-  period allows (-4.53 ns at slow on the 16-line part, through the stall
-  flop and the read side's fetch), and the clears of the output port
-  registers reach the pins after their budgets (-3.98 ns at `pc_tone` on
-  the 16-line part at slow, -0.22 ns at fast). In the cycle in which the
+  period allows (-2.73 ns at slow on the 16-line part in run 62, at
+  the SRAM's `A_MEN`), and the clears of the output port registers
+  reach the pins after their budgets (-3.90 ns at `pc_tone` on the 16-line
+  part at slow, -0.36 ns at fast, run 62). In the cycle in which the
   compute reset asserts, the order table's SRAM can see a read or write
   enable change inside its setup window, and the precoder, the framer and
   the control port can see an output change inside theirs. The flow leaves
@@ -241,8 +266,8 @@ row with its cause; it holds the two misses of run 60.
 - `symbol_start_flag`, which kills the mutant of `skip` in the payload
   buffer's `last_consumed`, needs unused bits in the two tlast words before
   the symbols that it measures; it prints them and does not require them.
-- The 12-line part's port-register skew is 0.442 ns against 0.5 ns (run
-  60).
+- The 12-line part's port-register skew is 0.420 ns against 0.5 ns (run
+  62).
 - An `APPLY`, or a control reset, that reaches the compute side at the
   edge at which the compute domain leaves reset takes effect one cycle
   later (design review F4, stated in the interface).
@@ -257,7 +282,8 @@ row with its cause; it holds the two misses of run 60.
   Metal1 to Metal3 only was not met (`runs/31-release-1-3.rst`).
 - The figures of the integration notes and of the specification that name
   an older run (clock insertion, IR by feed alignment, cell counts of
-  release 1.2, the 12-line part's tree) were not measured again on run 51.
+  release 1.2, the 12-line part's tree) were not measured again on run 62;
+  most of the integration notes' figures are run 51's.
 - The chip's own drop in TopMetal2 and TopVia2 is estimated, not measured
   (`runs/23-ir-chip-feed.rst`).
 
@@ -265,7 +291,8 @@ row with its cause; it holds the two misses of run 60.
 
 | Part and release | How to rebuild it |
 |---|---|
-| `dmt_encoder_f160` 1.3 | `make signoff` here at commit 5da45dc (the grade's flow to its repaired layout at 4 threads, views, `signoff` with `--record` and every project check), then `make check-release PART=dmt_encoder_f160`, which holds its GDS to `eco/dmt_encoder_f160_release_1_3.gds.sha256` (`bdaae02c...e267e`, the stream's dates zeroed) |
+| `dmt_encoder` 1.6, `dmt_encoder_l12` 1.3, `dmt_encoder_f160` 1.4 | `make signoff` here (every part's flow to its repaired layout at 4 threads, views, `signoff` with `--record` and every project check), then `make check-release PART=...`, which holds each GDS to `eco/PART_release_N.gds.sha256` (`67b33ca6...e10788`, `913fbb01...a875f1`, `365d131c...c42d8b`, the stream's dates zeroed) |
+| `dmt_encoder_f160` 1.3 | Check out 5da45dc and run `make signoff` there (the grade's flow to its repaired layout at 4 threads, views, `signoff` with `--record` and every project check), then `make check-release PART=dmt_encoder_f160`, which holds its GDS to `eco/dmt_encoder_f160_release_1_3.gds.sha256` (`bdaae02c...e267e`, the stream's dates zeroed) |
 | `dmt_encoder` 1.4, `dmt_encoder_l12` 1.1, `dmt_encoder_f160` 1.2 | Check out e2c74d7, make `build/` (its `make signoff` does not), run `make signoff` (every part's flow to its repaired layout at 4 threads, views, `signoff` with `--record` and every project check), then `make check-release PART=...`, which holds each GDS to `eco/PART_release_N.gds.sha256` (`bdd834e4...c961da`, `a67d1abd...349706`, `b976650f...0b556ac`, the stream's dates zeroed) |
 | `dmt_encoder_f160` 1.1 | `make release-f160-1.1` here: a tree of commit da68f5e in `build/release-f160-1.1`, built to its repaired GDS and held to `eco/dmt_encoder_f160_release_1_1.gds.sha256` (`218ac261...6fcc19`) |
 | `dmt_encoder_f160` 1.0 | Not rebuilt byte for byte: a build of commit 22ac7f1 gives another layout (run 44). The digest that run 41 signed off is in `eco/dmt_encoder_f160_release_1_0.gds.sha256` |
@@ -275,9 +302,13 @@ row with its cause; it holds the two misses of run 60.
 | `dmt_encoder` 1.0, 1.1 | Check out 799ad0e or 6d6d492 and run `make signoff` |
 
 The releases before 1.4 are rebuilt at 8 threads, the count that their
-records were made with, and releases 1.4, 1.1 and 1.2 at 4, since the
-router repeats exactly only at a fixed count. Each release's sign-off is
-its own commit's `make signoff`.
+records were made with, and the later ones at 4, since the router repeats
+exactly only at a fixed count. Each release's sign-off is its own commit's
+`make signoff`. The scripts and patches of earlier releases that the
+current layouts do not use stay in the tree outside the build and CI:
+`eco/release_1_3.patch` and the metal-only flow of release 1.3 run in a
+tree of commit 0b480c4 (`make release-1.3`), and the release targets above
+build each older release from the commit that the table names.
 
 ## Using the repository
 
@@ -300,7 +331,7 @@ Every flow target takes `PART=dmt_encoder` (the default),
 | `make release-1.2`, `make release-1.3`, `make release-l12-1.0`, `make release-f160-1.1` | Rebuild a release before 1.4 from its commit and check its GDS digest |
 | `make check-pins`, `make check-placed-pins` | A 16-line part's abstract, or its placed database's, against release 1.3's pin table; `make release-1.3-pins` writes the table from the rebuilt release 1.3 |
 | `make prove-main-valid` | The proof that the `main_valid` mutant is equivalent from reset in functional mode, and its failure on a wrong variant |
-| `make signoff` | Signs off all three parts from an empty build folder, side by side: each part's flow, views, sign-off and project checks, and the 16-line parts' pins against release 1.3's |
+| `make signoff` | Signs off all three parts from an empty build folder, side by side: each part's flow, views, sign-off and project checks, and the 16-line parts' pins against release 1.3's. A part is reported as signed off only when the verdict is SIGNOFF PASS and every project check passed; any other part is reported NOT signed off with its failed steps |
 
 `build/` may be a link to a scratch folder.
 
@@ -332,6 +363,7 @@ part from `PART` and was seen to fail once on a bad input.
 | `scripts/gds_digest.py`, `make check-release`, `make check-release-1.2`, `make check-release-1.3`, `make check-release-f160-1.1` | SHA-256 of a GDS with the stream's dates zeroed, against each release's record | a GDS cut short; run 27's GDS against release 1.2's digest; run 44's GDS against the grade's release 1.1 |
 | `flow/checks.tcl` | After detailed placement: no net named like a cell; every logic cell within the spare reach | run 27's final database, with 140 such nets |
 | `flow/spares.tcl` | Every register with a spare flop of its own clock within the reach | the 12-line north band with every spare flop on `clk` (a `fabric_clk` register out of reach) |
+| `scripts/signoff_verdict.py` | The verdict in a sign-off run's `report.json`: passes on SIGNOFF PASS only, and lists the checks that did not pass | run 61's 16-line report (SIGNOFF FAIL on a pending row) and a PARTIAL report of an `--only lock` run |
 | `scripts/check_pins.sh`, `scripts/lef_pins.py` | Every pin shape (name, layer, rectangle) and the outline of a 16-line part's abstract against release 1.3's table | release 1.3's abstract with `pc_data[0]` moved by 0.42 um; run 39's grade layout (260 lines) |
 | `scripts/prove_main_valid_reset.tcl` | The `main_valid` mutant equivalent from reset in functional mode (Yosys induction on the lane and the block tracker) | `main_valid` stuck at 1 (outputs differ within 8 cycles); a tracker harness that also masked `block_banked` |
 | `scripts/path_classes.tcl` | The worst setup path of each class at one stage; fails when the worst path of all falls in no class | run 41's routed database with the bit extractor's class left out (`SKIP_CLASS=extractor`) |
