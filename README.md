@@ -101,12 +101,13 @@ between `pc_ready` and the stall register are set down beside it after
 global placement, and the 16-line part's `pc_ready` path routes at
 +0.439 ns at slow.
 
-Two bench tests came after run 62 (927addb, testbench and bench lines
-only): `off_reset_lag_take_lane0` and `off_reset_offered_lane1`, which kill
+Two commits came after run 62 and change no flow input: bb06bfb connects
+the new port in the `main_valid` proof's miters, and 927addb adds two bench
+tests, `off_reset_lag_take_lane0` and `off_reset_offered_lane1`, which kill
 two mutants that the changed RTL's sample left alive. The sign-off run at
-b318256 did not have them. CI on 927addb runs them, and `make
-signoff-checks` of 927addb on run 62's layouts is recorded in the run's
-record.
+b318256 did not have them. `make signoff-checks` of 927addb on run 62's
+databases gave SIGNOFF PASS and every project check on all three parts,
+and CI on 927addb passed.
 
 The second repair mends the faults below. Each has bench tests that fail
 on the RTL before its mend and pass now, on the bench lines that sign-off
