@@ -66,7 +66,7 @@
       "+test=ready_gaps+payload_gaps+lag_off+off_reset_offered+off_reset_offered_lane1",
       "+test=order_rewrite+order_lines+sent_take+short_block+lag_lead_latency+lag_latency+off_reset_block_control +verilator+rand+reset+2",
       "+test=first_join+off_reset_again+lane_off_skew+line_join+config+lane_rejoin+config_move",
-      "+test=desc_errors+revision+lead_off+off_reset_words+off_reset_tlast+off_reset_block +id=444D5445 +revision=00000106",
+      "+test=desc_errors+revision+lead_off+off_reset_words+off_reset_tlast+off_reset_block +id=444D5445 +revision=00000107",
       "+test=compute_reset+reset_skew+apply_after_start+early_apply+resync_apply+lost_once+lost_twice+lost_takeover+off_reset_takeover+active_reset_hold+active_reset_cut",
       "+test=fabric_reset+reset_edges+off_reset_first_take+wrong_low_number+early_join+held_join+first_takeover",
       "+test=single_line+odd_tones+symbol_wrap+wrong_zero_number+wrong_one_number+wrong_target_number+ahead_number+far_ahead_number+ahead_number_spare+behind_number+wrapped_number+behind_last_block+off_reset_owed",

@@ -453,7 +453,7 @@ is not counted. Release 1.2
 counted a block in the cycle after its last beat was first put on the bus,
 whether or not the precoder had taken it.
 
-``REVISION`` reads 0x0000_0106 in release 1.6, and the table in `Registers
+``REVISION`` reads 0x0000_0107 in release 1.7, and the table in `Registers
 at three lanes`_ gives every part's values. Its bits come from tie cells, not
 registers, so no reset changes it.
 
@@ -683,7 +683,13 @@ Part (``ID``)              ``REVISION``  Release  Function
 16-line (0x444D_5445)      0x0000_0106   1.6      As release 1.5, with only a
                                                   lane that is off when
                                                   ``rst_n`` ends taking
-                                                  blocks as cut off
+                                                  blocks as cut off. An
+                                                  ``APPLY`` that switches a
+                                                  lane off may be adopted at
+                                                  a block before ``T``
+16-line (0x444D_5445)      0x0000_0107   1.7      As release 1.6, with every
+                                                  configuration adopted at
+                                                  block ``T``
 12-line (0x444D_3132)      0x0000_0100   1.0      As release 1.3 of the 16-line
                                                   part
 12-line (0x444D_3132)      0x0000_0101   1.1      As release 1.4 of the 16-line
@@ -692,6 +698,8 @@ Part (``ID``)              ``REVISION``  Release  Function
                                                   part
 12-line (0x444D_3132)      0x0000_0103   1.3      As release 1.6 of the 16-line
                                                   part
+12-line (0x444D_3132)      0x0000_0104   1.4      As release 1.7 of the 16-line
+                                                  part
 16-line, 160 MHz grade     0x0000_0180   1.0,     As release 1.3. Bit 7 set
 (0x444D_5445)                            1.1      marks the 160 MHz grade
 16-line, 160 MHz grade     0x0000_0182   1.2      As release 1.4. Bit 7 set
@@ -699,5 +707,7 @@ Part (``ID``)              ``REVISION``  Release  Function
 16-line, 160 MHz grade     0x0000_0183   1.3      As release 1.5. Bit 7 set
 (0x444D_5445)                                     marks the 160 MHz grade
 16-line, 160 MHz grade     0x0000_0184   1.4      As release 1.6. Bit 7 set
+(0x444D_5445)                                     marks the 160 MHz grade
+16-line, 160 MHz grade     0x0000_0185   1.5      As release 1.7. Bit 7 set
 (0x444D_5445)                                     marks the 160 MHz grade
 =========================  ============  =======  =============================

@@ -10,7 +10,7 @@ module dmt_encoder #(
   parameter int          LANES          = 4,
   parameter int          GRADE_MHZ      = `DMT_GRADE_MHZ,
   parameter logic [31:0] IDENTIFICATION = 32'h444D_5445,
-  parameter logic [15:0] RELEASE        = (GRADE_MHZ == 160) ? 16'h0184 : 16'h0106
+  parameter logic [15:0] RELEASE        = (GRADE_MHZ == 160) ? 16'h0185 : 16'h0107
 ) (
 `include "dmt_encoder_ports.svh"
 );

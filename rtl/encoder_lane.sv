@@ -137,6 +137,8 @@ module encoder_lane #(
   logic             offer_clk;
   logic             look_clk;
   logic             offer_target;
+  logic [6:0]       offer_compared;
+  logic             offer_current;
   logic             offer_zero;
   logic [3:0]       offer_symbol;
   logic             first_allowed;
@@ -355,12 +357,16 @@ module encoder_lane #(
   // first descriptor of block T, and that take adopts the configuration.
   // Before it, one that does not know its descriptor boundary after a reset
   // discards what the framer still offers of the cut block.
+  // The offer's compare with T is a cycle old, so a lane decides on it only
+  // while the T that it was made with is still pending. In the first cycle
+  // of a new T the lane waits a cycle instead.
   assign leaving = pending_valid & (pending_lines == 4'd0);
-  assign first_allowed = next_grant & (~leaving | (offer_seen & ~offer_target))
-                       & (~lane_join | ~(boundary_known | tlast_taken) | (offer_seen & offer_target)) & restart_pass;
+  assign offer_current = offer_seen & (offer_compared == pending_target);
+  assign first_allowed = next_grant & (~leaving | (offer_current & ~offer_target))
+                       & (~lane_join | ~(boundary_known | tlast_taken) | (offer_current & offer_target)) & restart_pass;
   // A lane that waits for a common restart leaves only after restart_go,
   // because no block may open while the lanes resynchronize.
-  assign leave_waiting = leaving & ~in_block & offer_seen & offer_target;
+  assign leave_waiting = leaving & ~in_block & offer_current & offer_target;
   assign leave_start = leave_waiting & next_grant & ~restart_common & ~start_wait;
 
   // Forget the offer while the lane is off, so that a lane switched on again
@@ -392,10 +398,12 @@ module encoder_lane #(
   always_ff @(posedge look_clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_target <= 1'b0;
+      offer_compared <= 7'd0;
       offer_zero <= 1'b0;
       offer_symbol <= 4'd0;
     end else begin
       offer_target <= input_target;
+      offer_compared <= pending_target;
       offer_zero <= desc_tdata[27:21] == 7'd0;
       offer_symbol <= desc_tuser[5:2];
     end

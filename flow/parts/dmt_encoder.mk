@@ -30,4 +30,4 @@ export SPARE_AREA_BASIS = 554747
 export SPARE_REACH = 233
 
 # Release that this flow builds, whose GDS digest make check-release holds
-export PART_RELEASE = 1_6
+export PART_RELEASE = 1_7

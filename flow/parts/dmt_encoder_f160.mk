@@ -34,7 +34,7 @@ export SPARE_AREA_BASIS = 560000
 export SPARE_REACH = 196
 
 # Release that this flow builds, whose GDS digest make check-release holds
-export PART_RELEASE = 1_4
+export PART_RELEASE = 1_5
 
 # Hold the macros' read data nets from the timing-driven placer's repair,
 # which buffered one of them in run 57. The 140 MHz parts keep about 0.9 ns

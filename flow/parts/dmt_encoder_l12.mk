@@ -41,4 +41,4 @@ export SPARE_AREA_BASIS = 430000
 export SPARE_REACH = 233
 
 # Release that this flow builds, whose GDS digest make check-release holds
-export PART_RELEASE = 1_3
+export PART_RELEASE = 1_4
