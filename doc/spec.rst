@@ -86,7 +86,11 @@ long that one waits for payload bits. The lane takes no other first
 descriptor until the tracker has recorded the take, because its grant is
 stale until then. A take of block ``T`` after an ``APPLY`` adopts the
 pending configuration, and a lane whose lines differ from its block's tag,
-at the take or after a late adoption, sets its ``LINE`` flag.
+at the take or after a late adoption, sets its ``LINE`` flag. A lane that
+the pending configuration switches off or on decides at a waiting first
+descriptor from its block number compared with ``T`` in the cycle before.
+It acts on that compare only while the same ``T`` is still pending, so in
+the first cycle of a new ``APPLY`` it waits a cycle.
 
 Both buffers are written at once when a lane that is switched off at a block
 0 still finishes the block before it, and the block that closes second would
