@@ -89,8 +89,8 @@ pending configuration, and a lane whose lines differ from its block's tag,
 at the take or after a late adoption, sets its ``LINE`` flag. A lane that
 the pending configuration switches off or on decides at a waiting first
 descriptor from its block number compared with ``T`` in the cycle before.
-It acts on that compare only while the same ``T`` is still pending, so in
-the first cycle of a new ``APPLY`` it waits a cycle.
+The tracker marks the first cycle of a new ``T`` (``target_moved``), and in
+that cycle the lane waits instead of acting on a compare with the old one.
 
 Both buffers are written at once when a lane that is switched off at a block
 0 still finishes the block before it, and the block that closes second would

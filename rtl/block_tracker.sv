@@ -60,6 +60,7 @@ module block_tracker #(
   output logic [15:0]          pending_lines,
   output logic                 pending_valid,
   output logic [6:0]           pending_target,
+  output logic                 target_moved,
   output logic [1:0]           tlast_allow,
   output logic [2*LANES-1:0]   block_owed,
 
@@ -639,6 +640,16 @@ module block_tracker #(
       pending_target <= pending_target_next;
       pending_valid <= pending_valid_next;
       toggle_seen <= cfg_apply_toggle;
+    end
+  end
+
+  // Mark the first cycle of a new T, because each lane compares the
+  // descriptor that it is offered with T a cycle before it acts on it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_moved <= 1'b0;
+    end else begin
+      target_moved <= pending_target_next != pending_target;
     end
   end
 

@@ -43,6 +43,7 @@
   logic [15:0]          pending_lines;
   logic                 pending_valid;
   logic [6:0]           pending_target;
+  logic                 target_moved;
   logic [1:0]           tlast_allow;
   logic [2*LANES-1:0]   block_owed;
   logic [LANES-1:0]     block_start;
@@ -168,6 +169,7 @@
       .pending_lines      (pending_lines[4*k +: 4]),
       .pending_valid      (pending_valid),
       .pending_target     (pending_target),
+      .target_moved       (target_moved),
       .tlast_allow        (tlast_allow),
       .block_owed         (block_owed[2*k +: 2]),
       .restart_common     (restart_common[k]),
@@ -263,6 +265,7 @@
     .pending_lines      (pending_lines),
     .pending_valid      (pending_valid),
     .pending_target     (pending_target),
+    .target_moved       (target_moved),
     .tlast_allow        (tlast_allow),
     .block_owed         (block_owed),
     .ready_valid        (ready_valid),

@@ -34,6 +34,7 @@ module encoder_lane #(
   input  logic [3:0]  pending_lines,
   input  logic        pending_valid,
   input  logic [6:0]  pending_target,
+  input  logic        target_moved,
   input  logic [1:0]  tlast_allow,
   input  logic [1:0]  block_owed,
 
@@ -137,7 +138,6 @@ module encoder_lane #(
   logic             offer_clk;
   logic             look_clk;
   logic             offer_target;
-  logic [6:0]       offer_compared;
   logic             offer_current;
   logic             offer_zero;
   logic [3:0]       offer_symbol;
@@ -357,11 +357,10 @@ module encoder_lane #(
   // first descriptor of block T, and that take adopts the configuration.
   // Before it, one that does not know its descriptor boundary after a reset
   // discards what the framer still offers of the cut block.
-  // The offer's compare with T is a cycle old, so a lane decides on it only
-  // while the T that it was made with is still pending. In the first cycle
-  // of a new T the lane waits a cycle instead.
+  // The offer's compare with T is a cycle old, so in the first cycle of a
+  // new T the lane waits a cycle instead of acting on it.
   assign leaving = pending_valid & (pending_lines == 4'd0);
-  assign offer_current = offer_seen & (offer_compared == pending_target);
+  assign offer_current = offer_seen & ~target_moved;
   assign first_allowed = next_grant & (~leaving | (offer_current & ~offer_target))
                        & (~lane_join | ~(boundary_known | tlast_taken) | (offer_current & offer_target)) & restart_pass;
   // A lane that waits for a common restart leaves only after restart_go,
@@ -398,12 +397,10 @@ module encoder_lane #(
   always_ff @(posedge look_clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_target <= 1'b0;
-      offer_compared <= 7'd0;
       offer_zero <= 1'b0;
       offer_symbol <= 4'd0;
     end else begin
       offer_target <= input_target;
-      offer_compared <= pending_target;
       offer_zero <= desc_tdata[27:21] == 7'd0;
       offer_symbol <= desc_tuser[5:2];
     end

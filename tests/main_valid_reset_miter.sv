@@ -24,6 +24,7 @@ module main_valid_reset_miter (
   input  logic [3:0]  pending_lines,
   input  logic        pending_valid,
   input  logic [6:0]  pending_target,
+  input  logic        target_moved,
   input  logic [1:0]  tlast_allow,
   input  logic [1:0]  block_owed,
   input  logic        restart_common,

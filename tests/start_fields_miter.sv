@@ -87,6 +87,7 @@ module start_fields_miter (
     .pending_lines    (),
     .pending_valid    (),
     .pending_target   (),
+    .target_moved     (),
     .tlast_allow      (),
     .block_owed       (),
     .ready_valid      (),
@@ -125,6 +126,7 @@ module start_fields_miter (
     .pending_lines      (),
     .pending_valid      (),
     .pending_target     (),
+    .target_moved       (),
     .tlast_allow        (),
     .block_owed         (),
     .ready_valid        (),
@@ -135,18 +137,18 @@ module start_fields_miter (
 
   assign outputs_agree = ({original.cfg_pending, original.active_enable, original.active_lane_mode,
                            original.active_showtime, original.error_mismatch, original.error_late, original.blocks_dropped,
-                           original.restart_common, original.restart_go, original.restart_target,
+                           original.restart_common, original.restart_fresh, original.restart_go, original.restart_target,
                            original.lane_live, original.lane_join, original.next_buffer, original.next_grant,
                            original.buffer_open, original.buffer_lines, original.current_lines,
-                           original.pending_lines, original.pending_valid, original.pending_target,
+                           original.pending_lines, original.pending_valid, original.pending_target, original.target_moved,
                            original.tlast_allow, original.block_owed, original.ready_valid, original.ready_buffer,
                            original.ready_number, original.ready_lines}
                           == {masked.cfg_pending, masked.active_enable, masked.active_lane_mode,
                               masked.active_showtime, masked.error_mismatch, masked.error_late, masked.blocks_dropped,
-                              masked.restart_common, masked.restart_go, masked.restart_target,
+                              masked.restart_common, masked.restart_fresh, masked.restart_go, masked.restart_target,
                               masked.lane_live, masked.lane_join, masked.next_buffer, masked.next_grant,
                               masked.buffer_open, masked.buffer_lines, masked.current_lines,
-                              masked.pending_lines, masked.pending_valid, masked.pending_target,
+                              masked.pending_lines, masked.pending_valid, masked.pending_target, masked.target_moved,
                               masked.tlast_allow, masked.block_owed, masked.ready_valid, masked.ready_buffer,
                               masked.ready_number, masked.ready_lines});
 
