@@ -63,13 +63,13 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=ready_gaps+payload_gaps+lag_off+off_reset_offered+off_reset_offered_lane1",
-      "+test=order_rewrite+order_lines+sent_take+short_block+lag_lead_latency+lag_latency+off_reset_block_control +verilator+rand+reset+2",
+      "+test=ready_gaps+payload_gaps+lag_off+off_reset_offered+off_reset_offered_lane1+apply_on_grant_steady",
+      "+test=order_rewrite+order_lines+sent_take+short_block+lag_lead_latency+lag_latency+off_reset_block_control+apply_on_grant +verilator+rand+reset+2",
       "+test=first_join+off_reset_again+lane_off_skew+line_join+config+lane_rejoin+config_move",
-      "+test=desc_errors+revision+lead_off+off_reset_words+off_reset_tlast+off_reset_block +id=444D5445 +revision=00000107",
+      "+test=desc_errors+revision+lead_off+off_reset_words+off_reset_tlast+off_reset_block+apply_on_restart +id=444D5445 +revision=00000107",
       "+test=compute_reset+reset_skew+apply_after_start+early_apply+resync_apply+lost_once+lost_twice+lost_takeover+off_reset_takeover+active_reset_hold+active_reset_cut",
       "+test=fabric_reset+reset_edges+off_reset_first_take+wrong_low_number+early_join+held_join+first_takeover",
-      "+test=single_line+odd_tones+symbol_wrap+wrong_zero_number+wrong_one_number+wrong_target_number+ahead_number+far_ahead_number+ahead_number_spare+behind_number+wrapped_number+behind_last_block+off_reset_owed",
+      "+test=single_line+odd_tones+symbol_wrap+wrong_zero_number+wrong_one_number+wrong_target_number+ahead_number+far_ahead_number+ahead_number_spare+behind_number+wrapped_number+behind_last_block+off_reset_owed+apply_on_first_start",
       "+test=error_phases+off_reset_lag_take+off_reset_fresh_takeover+off_reset_lag_take_lane0",
       "+test=flag_clear+late_apply+replaced+late_apply_flag+late_other+symbol_start_flag+held_start_flag+zero_symbol+zero_wrong_number+zero_wrong_exact+off_reset_wrap+off_reset_last_take"
     ]
