@@ -694,7 +694,9 @@ mended before run 58. After that run three more faults of the repair came
 to light (H6 to H8). Their mend was read twice in the same way, and the
 readings found H9 to H13, all mended before run 59. H14 was found in
 a directed simulation of lanes active across a compute reset and mended
-before run 61.
+before run 61. H15 was found in directed simulations of an ``APPLY`` that
+reaches the compute side as a waiting lane is granted its buffer, and
+mended before run 64.
 
 .. list-table::
    :header-rows: 1
@@ -846,3 +848,19 @@ before run 61.
        A lane active in the first cycle after reset reads its count as zero
        and clears it (releases 1.6, 1.3 and 1.4).
      - ``active_reset_cut``, ``active_reset_hold``
+   * - H15
+     - ``APPLY`` = 0x00007F01 (lane 1 off, ``T`` = 127, a number that no
+       block carries) reaches the compute side in the cycle in which lane 1
+       is granted its buffer while it waits at a block 0's first
+       descriptor. The lane's compare of the offer with ``T`` was a cycle
+       old and still held the previous ``T`` of 0, so the lane left at that
+       block 0 and the change was adopted there: lines 4 to 7 sent as zeros
+       from then on, ``APPLY`` read 0x00007F00.
+     - high
+     - The tracker marks the first cycle of a new ``T``
+       (``target_moved``), and in it a lane neither leaves, joins nor
+       takes a first descriptor on its compare (releases 1.7, 1.4 and
+       1.5).
+     - ``apply_on_grant``, ``apply_on_grant_steady``, ``apply_on_restart``,
+       ``apply_on_first_start``; a lane switched on in that cycle has no
+       test
