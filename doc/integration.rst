@@ -8,11 +8,11 @@ ends in vertical TopMetal1 straps that are its supply pins, and TopMetal2 is
 left to you. What the ports do is specified in Chertan-DMTE interface,
 and the structure behind them in Chertan-DMTE specification.
 
-The current releases are 1.6 of the 16-line part, 1.3 of the 12-line part
-and 1.4 of the grade, all built by run 62, and you integrate their views.
+The current releases are 1.7 of the 16-line part, 1.4 of the 12-line part
+and 1.5 of the grade, all built by run 65, and you integrate their views.
 The figures below were measured on the repaired layout (flow variant
 ``eco``) of release 1.4 of the 16-line part, built by run 51, unless a
-figure names another run or release. Release 1.6 has release 1.4's outline,
+figure names another run or release. Release 1.7 has release 1.4's outline,
 pins and IR feed points.
 
 Pins
@@ -436,7 +436,7 @@ The 12-line part
 986.58 um with four SRAM macros inside. Everything above holds for it
 except what this section gives. Its figures are those of its release 1.1
 (run 51), unless a figure names another run. Release 1.1 and the current
-release 1.3 (run 62) keep release 1.0's outline and pins.
+release 1.4 (run 65) keep release 1.0's outline and pins.
 
 Pins of the 12-line part
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,9 +544,9 @@ PART=dmt_encoder_f160 VARIANT=eco``: ``dmt_encoder_f160.gds``, ``.lef``,
 ``dmt_encoder``), the shift models ``_shift_slow.lib`` and
 ``_shift_fast.lib``, and the SPEF at both corners.
 
-Software tells the grades apart by ``REVISION``: 0x0000_0184 on the grade's
-release 1.4 and 0x0000_0106 on the 16-line part's release 1.6, with the same
-``ID``. The grade's function is release 1.6's. The interface's ``REVISION``
+Software tells the grades apart by ``REVISION``: 0x0000_0185 on the grade's
+release 1.5 and 0x0000_0107 on the 16-line part's release 1.7, with the same
+``ID``. The grade's function is release 1.7's. The interface's ``REVISION``
 table gives the values and functions of the earlier releases (Chertan-DMTE
 interface, ``REVISION``).
 
