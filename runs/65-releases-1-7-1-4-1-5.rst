@@ -13,14 +13,12 @@ Result
 
     signoff: dmt_encoder_l12 signed off, SIGNOFF PASS and every project check passed (build/signoff-dmt_encoder_l12.log)
     signoff: dmt_encoder signed off, SIGNOFF PASS and every project check passed (build/signoff-dmt_encoder.log)
-    SIGNOFF PASS dmt_encoder_f160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff: dmt_encoder_f160 signed off, SIGNOFF PASS and every project check passed (build/signoff-dmt_encoder_f160.log)
 
-The grade's project checks were still running when this record was
-written. The same grade layout (equal GDS digest), built in run 64's tree
-with 8ca6104's ECO stage, passed them all at 8ca6104 (``signoff-part:
-dmt_encoder_f160 SIGNOFF PASS and every project check passed``, pin
-comparison included), and its sign-off figures there equal run 65's row
-for row in ``runs/signoff.csv``. Each part's sign-off gave ``SIGNOFF PASS ...: 29 passed; not applicable:
+``make signoff`` ended without an error. The same grade layout (equal GDS
+digest), built in run 64's tree with 8ca6104's ECO stage, had passed the
+same checks there, with sign-off figures equal row for row. Each part's
+sign-off gave ``SIGNOFF PASS ...: 29 passed; not applicable:
 frozen, rebuilt, levels, faults, record``. The ECO stage::
 
     dmt_encoder       eco: routed input: setup +0.370 ns, hold +0.013 ns, 0 slew, capacitance, fanout, antenna and partial-parasitics misses

@@ -72,4 +72,4 @@ run,date,commit-or-worktree,stage reached,WNS,TNS,hold,overflow,DRC count,area,c
 64-f160-release-1-5,2026-12-26,d63143f,make signoff stopped in the ECO stage (RSZ-0074 in round 3; round 1 at setup +0.153 hold +0.021); with 8ca6104's ECO in the same tree: SIGNOFF PASS 29 and every project check (bench of a1592c5),0.153,0.000,0.019,0,0,615298,36022
 65-release-1-7,2026-12-26,8ca6104,make signoff (16-line part; SIGNOFF PASS 29; every project check and the pin comparison passed; release 1.7),0.370,0.000,0.050,0,0,598868,34904
 65-l12-release-1-4,2026-12-26,8ca6104,make signoff (12-line part; SIGNOFF PASS 29; every project check passed; quarter load 39.7%; release 1.4),0.228,0.000,0.056,0,0,459506,26219
-65-f160-release-1-5,2026-12-26,8ca6104,make signoff (160 MHz grade; SIGNOFF PASS 29; project checks not finished when recorded; the same GDS passed every project check in run 64's tree; release 1.5),0.153,0.000,0.019,0,0,615298,36022
+65-f160-release-1-5,2026-12-26,8ca6104,make signoff (160 MHz grade; SIGNOFF PASS 29; every project check and the pin comparison passed; release 1.5),0.153,0.000,0.019,0,0,615298,36022

@@ -80,16 +80,13 @@ open (below).
 
 **Every part is signed off.** `make signoff` of commit 8ca6104 (run 65,
 `runs/65-releases-1-7-1-4-1-5.rst`), from a clean clone with no `build/`
-folder, signed off the 16-line and 12-line parts and gave the grade
-SIGNOFF PASS. The grade's project checks in run 65 had not finished when
-this was written. The same grade layout (equal GDS digest) passed every
-project check at 8ca6104 in run 64's tree, with 8ca6104's ECO stage:
+folder, ended with every part passed:
 
 | Part | Release, `REVISION` | Setup at slow, hold at fast (ns) | `signoff` | Project checks | Idle, quarter (% of full) |
 |---|---|---|---|---|---|
 | 16-line | 1.7, 0x0107 | +0.370, +0.050 | SIGNOFF PASS (29 checks) | all passed, pins equal to release 1.3's | 8.4, 37.1 |
 | 12-line | 1.4, 0x0104 | +0.228, +0.056 | SIGNOFF PASS (29 checks) | all passed | 10.7, 39.7 |
-| 160 MHz grade | 1.5, 0x0185 | +0.153, +0.019 | SIGNOFF PASS (29 checks) | all passed on the same layout in run 64's tree, pins equal to release 1.3's | 8.2, 37.2 |
+| 160 MHz grade | 1.5, 0x0185 | +0.153, +0.019 | SIGNOFF PASS (29 checks) | all passed, pins equal to release 1.3's | 8.2, 37.2 |
 
 `make signoff` reports a part as signed off only when the report's verdict
 is SIGNOFF PASS and every project check has passed, and lists the failed
@@ -99,8 +96,7 @@ of d63143f (the same RTL and flow, without the ECO fix and the bench tests
 below), gave the same 16-line and 12-line digests and signed both off. Its
 grade stopped in the ECO stage, and the same grade with the ECO fix, in
 that run's tree, gave run 65's digest. The layout pictures and
-`runs/signoff.csv` are run 65's, but the grade's picture was drawn from
-that same layout in run 64's tree.
+`runs/signoff.csv` are run 65's.
 
 Release 1.7 mends a fault of the second repair (design review H15). An
 `APPLY` that switches a lane off, reaching the compute side in the cycle in
@@ -190,9 +186,8 @@ row with its cause; it has none.
 
 ### Closed
 
-- Every part signed off at 8ca6104 with every target met: the 16-line and
-  12-line parts by `make signoff` (run 65), the grade by SIGNOFF PASS in
-  run 65 and every project check on the same layout in run 64's tree. And `make signoff` reports a part as passed only on
+- Every part signed off from one `make signoff` of 8ca6104 (run 65), with
+  every target met, and `make signoff` reports a part as passed only on
   SIGNOFF PASS with every project check passed
   (`scripts/signoff_verdict.py`).
 - A configuration is adopted at block `T` also when its `APPLY` reaches
